@@ -30,9 +30,9 @@ module correlator (
     // Reads start after the sum pipeline has emptied, so that a restart in
     // mid-read cannot leave a stale sum in the cleared ring. Two cycles after
     // the last addition flush the registered carries.
-    localparam logic [13:0] READ_FIRST = 14'd3;
+    localparam logic [13:0] READ_FIRST = 14'd4;
     localparam logic [13:0] READ_LAST = READ_FIRST + 14'(PERIOD - 1);
-    localparam logic [13:0] ADD_LAST = READ_LAST + 14'd5;
+    localparam logic [13:0] ADD_LAST = READ_LAST + 14'd6;
     localparam logic [13:0] FLUSH_LAST = ADD_LAST + 14'd2;
     localparam logic [13:0] PASS_LAST = 14'(TAPS - 1);
     localparam logic [13:0] BROADCAST_LAST = 14'(TAPS + LAGS - 1);

@@ -1,0 +1,26 @@
+// Simulation model of the 128x64 single-port SRAM macro
+module fakeram7_128x64 (
+    input  logic        clk,
+    input  logic        ce_in,
+    input  logic        we_in,
+    input  logic [6:0]  addr_in,
+    input  logic [63:0] wd_in,
+    output logic [63:0] rd_out
+);
+
+    logic [63:0] memory [128];
+
+    // The output holds a word only in the cycle after a read. Every other
+    // cycle drives X, so that a design that samples rd_out late fails.
+    always_ff @(posedge clk) begin
+        if (ce_in && we_in) begin
+            memory[addr_in] <= wd_in;
+        end
+        if (ce_in && !we_in) begin
+            rd_out <= memory[addr_in];
+        end else begin
+            rd_out <= 'x;
+        end
+    end
+
+endmodule

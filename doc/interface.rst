@@ -348,7 +348,8 @@ Outcomes where requests meet:
      - The lower list index wins
    * - A candidate whose factor is not positive definite
      - Its MMSE counts as 0xFFFFFFFF (never better than a valid one), and
-       ``ERROR.invalid[l]`` is set
+       ``ERROR.invalid[l]`` is set. If every candidate of a lane is invalid, the lowest
+       index is reported with ``MMSE`` = 0xFFFFFFFF and its preset is sent
    * - A phase that does not follow the previous one by ``STRIDE``, or phase
        8191, while averaging
      - ``ERROR.phase_break[l]`` is set, the lane's sums and period count are

@@ -97,8 +97,10 @@ next, so it accepts a sample every two core cycles, and even a phase order
 that hits one bank every time (a sample every 2.12 core cycles, 94% busy)
 builds no backlog. The SRAM output is registered before the adder and the SRAM
 inputs come straight from flops, so a sample takes four cycles from read to
-write. A read of a word that is still in flight is stalled until that word is
-written.
+write. A read of a word that is still in flight takes the pending sum from the
+write registers instead of the SRAM. A stall would not do: with a stride of
+4,095 the same word returns every second sample and the bank would need 2.5
+cycles a sample against 2.12 arriving.
 
 Arming drains the FIFO (every entry is read and discarded) and writes zero to
 all 2,048 words of both banks in parallel, which takes 2,048 cycles. The lane
@@ -108,9 +110,9 @@ on. Each sample's phase must equal the previous phase plus ``STRIDE`` modulo
 error and arms again from the start (drain and clear), so that the sums hold
 exactly N samples per phase. Averaging ends after N x 8,191 samples.
 
-The FIFO is 16 entries deep. The worst backlog is one sample in flight per
-bank plus a stall of four cycles for the in-flight compare, and the Gray
-pointers take three cycles to cross, so 16 leaves more than twice the need.
+The FIFO is 16 entries deep. With forwarding no bank falls behind, and the
+Gray pointers take three cycles to cross, so the fill stays at a few entries
+(at most 3 in the unit testbench runs).
 
 Correlator
 ----------
@@ -146,13 +148,13 @@ The autocorrelation, for m = 0 to 27, is::
 
     r[m] = (sum for k = 0 to 63 - m of h[k] * h[k + m]) >>> 6
 
-The sum is exact and below 2^36 in magnitude, so r[m] fits 31 bits and is
-kept as a 32-bit signed number. 28 lags are needed, because 24 FFE lags widen
+The sum is exact and at most 2^36 in magnitude (all h at -32768), so r[m]
+is kept as a 32-bit signed number. 28 lags are needed, because 24 FFE lags widen
 by 4 through the 5-tap TX FFE.
 
-The correlator takes about 8,300 cycles for the cross-correlation and 1,000
-for the autocorrelation with one 16 x 16 multiplier. The engines solve the
-previous lane meanwhile.
+The correlator takes 10,187 cycles a lane: 8,201 to read and add, 130 to find
+the shift and scale, and 1,856 for the 1,792 autocorrelation products on one
+pipelined 16 x 16 multiplier. The engines solve the previous lane meanwhile.
 
 Solve engine
 ------------
@@ -443,8 +445,10 @@ clock, 16 entries of {phase, sample}):
   status: ``busy`` (arming or averaging), ``done`` (level, N periods summed,
   until the next ``arm``), ``error_break`` (pulse), ``error_overflow`` (pulse)
 - sums: ``sum_read`` (pulse, only while ``done``), ``sum_phase[12:0]``;
-  ``sum_valid`` and ``sum_data[18:0]`` exactly two cycles later. One read a
-  cycle is allowed.
+  ``sum_valid`` and ``sum_data[18:0]`` change at the third edge after the one
+  that samples ``sum_read`` (address flop, SRAM, output register). One read a
+  cycle is allowed. The correlator counts ``sum_valid`` and allows one cycle
+  of margin.
 
 ``correlator`` (region ``corr``):
 
@@ -478,7 +482,8 @@ clock, 16 entries of {phase, sample}):
 - result: ``result_valid`` (level until ``result_taken``),
   ``result_index[10:0]``, ``result_taps[34:0]``, ``result_mmse[31:0]``,
   ``result_invalid``, ``result_cycles[10:0]`` (core cycles from
-  ``cand_valid`` to ``result_valid``), ``result_taken`` (pulse)
+  ``cand_valid`` to ``result_valid``), ``result_taken`` (pulse);
+  ``result_valid`` falls in the cycle after ``result_taken``
 
 ``best_tracker`` (region ``trk``):
 

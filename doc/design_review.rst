@@ -42,8 +42,9 @@ of the plan added rows S1 to S4.
    * - R4
      - Eight 32 x 32 multipliers alone exceed the engine's 15,000 cells.
      - Serious
-     - 18-bit multiplier operands with a per-column exponent, fixed in the
-       specification (Solve engine).
+     - 24-bit multiplier operands with a per-column exponent, fixed in the
+       specification (Solve engine). 18 bits, the first choice, failed the
+       ranking test at low noise.
      - First synthesis per unit; the model's ranking test
    * - R5
      - Regional gates closed at reset leave their regions unreset under

@@ -179,18 +179,18 @@ is an arithmetic right shift and ``shift(x, n)`` is ``x << n`` for n >= 0 and
     he[n]  = sum for j = 0 to 4 of c[j] * h[n - j]                 h[x] = 0 outside 0..63
     p[i]   = he[D - i],  g[i] = he[D + 1 - i]                       i = 0..23
 
-T and S are in units of U^2 / 64 and he in units of U, where U is 64 h-units.
-The matrix is scaled so that its largest diagonal entry lies in [1/4, 1).
-With b the bit length of T[0] + S (0 when it is not positive) and
-e = ceil((b + 6) / 2)::
+T and S are in units of (he units)^2 / 64, so that he^2 and 64 T compare
+directly. The matrix is scaled so that its largest diagonal entry lies in
+[1/4, 1). With b the bit length of T[0] + S and e = ceil((b + 6) / 2)::
 
     Ad     = shift(T[0] + S, 36 - 2e)
-    At[m]  = shift(T[m], 36 - 2e)                                   m = 1..23
+    At[m]  = sat32(shift(T[m], 36 - 2e))                            m = 1..23
     P[i]   = sat32(shift(p[i], 30 - e))
     G[i]   = sat32(shift(g[i], 30 - e))
 
 sat32 clamps to the 32-bit signed range. All matrix values are Q1.30 (2^30 is
-1.0).
+1.0). A candidate with T[0] + S <= 0 is invalid. A real channel never gives
+one, and saturating At only matters for an r that is not an autocorrelation.
 
 The 26 x 26 symmetric matrix M is ordered DFE, FFE taps 0 to 23, border::
 
@@ -208,31 +208,34 @@ Factorization
 The engine computes the LDL^T factor column by column (left-looking). It keeps
 W[i][k] (the unscaled factor, Q1.30, 32 bits) and L'[i][k] (W times the
 pivot's reciprocal mantissa, Q1.30, 32 bits) with a per-column exponent
-E[k]. The multiplier operands are the 18-bit tops of these values::
+E[k]. The multiplier operands are the 24-bit tops of these values::
 
-    w18(x) = x >>> 14       (Q1.16)
+    w24(x) = x >>> 8        (Q1.22)
 
     for j = 0 to 25:
         for i = j to 25:
-            acc = sum for k = 0 to j - 1 of (w18(W[i][k]) * w18(L'[j][k])) << E[k]
+            acc = sum for k = 0 to j - 1 of shift(w24(W[i][k]) * w24(L'[j][k]), E[k] - 12)
             W[i][j] = sat32(M[i][j] - (acc >>> 2))
         if j < 25:
             D = W[j][j]
             if D <= 0: the candidate is invalid
             Dp  = max(D, 256)
             n   = bit length of Dp                      (9 to 31)
-            d18 = Dp >> (n - 18) if n >= 18 else Dp << (18 - n)
-            m   = floor(2^34 / d18)                     (2^16 < m <= 2^17)
+            d24 = Dp >> (n - 24) if n >= 24 else Dp << (24 - n)
+            m   = floor(2^46 / d24)                     (2^22 < m <= 2^23)
             E[j] = 31 - n                               (0 to 22)
             for i = j + 1 to 25:
-                L'[i][j] = sat32((w18(W[i][j]) * m) >>> 3)
+                L'[i][j] = sat32((w24(W[i][j]) * m) >>> 15)
 
     MMSE = W[25][25]; the candidate is invalid if it is negative
 
-The reciprocal of the pivot is m * 2^E / 2^17, so L'[i][j] * 2^E[j] is the
-factor L[i][j]. The accumulator has 32 fraction bits and 64 bits in all, which
-cannot overflow: each product is below 2^34, shifted by at most 22, and there
-are at most 25 terms. An invalid candidate reports an MMSE of 0xFFFFFFFF.
+The reciprocal of the pivot is m * 2^E / 2^23, so L'[i][j] * 2^E[j] is the
+factor L[i][j]. Each product has 44 fraction bits and the shift by E - 12
+(rounding toward minus infinity when negative) leaves 32, which the
+accumulator keeps. The accumulator is 64 bits and cannot overflow: each
+shifted product is below 2^56 and there are at most 25 terms. An invalid
+candidate reports an MMSE of 0xFFFFFFFF, and the result does not depend on
+whether the engine stops at the first pivot that is not positive.
 
 The accumulation is an exact integer sum, so its order is free. The RTL may
 schedule the products in any order and across any lanes and must match this
@@ -243,13 +246,21 @@ Precision
 
 Candidates whose MMSE differ by more than 0.1 dB in a double-precision solve
 of the same h, r and noise keep their order. The model's own test checks this
-on the testbench's channels.
+on eight channels of 90 candidates each, with noise ratios from 2^-12 to 2^-6.
+
+The operand width was set by that test. With 18-bit operands and mantissa the
+fixed-point MMSE was up to 0.81 dB off at a noise ratio of 2^-12 and 165 of
+about 31,000 pairs changed order. With 22 bits the worst error was 0.050 dB,
+23 bits 0.030 dB and 24 bits 0.018 dB, with no pair out of order in any of
+these, so we use 24 bits and keep the error well inside half the 0.1 dB
+margin. Eight 24 x 24 multipliers cost more than eight 18 x 18, which the
+engine's budget takes up.
 
 Schedule and bound
 ~~~~~~~~~~~~~~~~~~
 
 An engine holds rows i mod 4 of W and L' in its four ``sram_128x64`` banks
-(two 32-bit entries a word) with two multipliers a bank. The factorization
+(two 32-bit entries a word) with two 24 x 24 multipliers a bank. The factorization
 needs about 2,900 products and 26 pivot reciprocals. Each pivot is a serial
 step: the last product of row j, the reciprocal (a radix-4 divider, nine
 cycles), and L'[j+1][j]. The products of the next column over k < j do not

@@ -1,0 +1,2 @@
+model/sarez_model_pkg.sv
+model/model_test.sv

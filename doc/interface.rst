@@ -162,9 +162,11 @@ DSP side is in reset.
 Each lane receives its best candidate (lowest MMSE, lower list index on a tie)
 once all of the lane's results are in. A lane that never acknowledges keeps its
 request and taps up indefinitely; ``STATUS.preset_pending[l]`` stays 1 and a
-new ``START`` is refused. Only ``rst_dsp_n`` withdraws such a request. After
-``rst_core_n`` the new run's preset for that lane waits until the old transfer
-has finished.
+new ``START`` is refused. ``rst_dsp_n`` drops the lane-facing request, but
+the core side sends it again in full while it still holds it, so the request
+is withdrawn for good only by ``rst_core_n`` followed by ``rst_dsp_n``. After
+``rst_core_n`` alone the new run's preset for that lane waits until the old
+transfer has finished.
 
 Register port
 -------------
@@ -214,8 +216,13 @@ Registers are 35 bits wide so that one access carries one candidate. Unused
 bits read 0 and writes to them are ignored.
 
 An access ends with ``reg_error`` = 1 and no effect when the address is not
-mapped, when it writes a read-only register, when it is refused during a run
-(below), or when the core is in reset at any time during the access.
+mapped, when it writes a read-only register, or when it is refused during a
+run (below). It also ends with ``reg_error`` = 1 when the core is in reset
+during the access. The port then waits up to four ``clk_reg`` cycles for the
+core to leave reset, so an access raised in the first cycles after the core
+reset ends is served. Note that a ``LIST`` write that the core completed just
+before its reset may be reported with ``reg_error`` although it was written,
+because the list SRAM keeps its contents across the reset.
 
 Registers
 ~~~~~~~~~
@@ -320,7 +327,9 @@ register and sets ``busy``. The run then:
 5. writes the lane's ``RESULT`` and ``MMSE`` registers, sets ``lane_done[l]``,
    and starts the lane's preset transfer.
 
-``busy`` falls and ``done`` rises when every enabled lane is done. A run with
+``busy`` falls and ``done`` rises when every enabled lane is done. An enabled
+lane that never sends a phase-0 sample keeps the run busy until ``rst_core_n``,
+so the host bounds a run by its own time-out. A run with
 no lane enabled ends at once. With ``LIST_LENGTH`` = 0 the lanes are averaged
 and correlated, no candidate is scored, ``RESULT[l].valid`` stays 0 and no
 preset is requested. With a length of 1, candidate 0 is sent to every lane.

@@ -336,7 +336,7 @@ Regional clock gates
 --------------------
 
 The core clock has one regional gate for each of ``lane0`` to ``lane7``
-(FIFO read side, averager and its SRAMs), ``corr``, ``eng0`` to
+(averager and its SRAMs; the FIFO read side is a crossing and stays ungated), ``corr``, ``eng0`` to
 ``eng<NUM_ENGINES-1>``, ``gen`` and ``trk``. Only the sequencer, the register
 file on the core side, the crossings and the gate-enable flops stay ungated.
 

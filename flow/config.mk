@@ -1,0 +1,83 @@
+# Sarez-LTO placement and routing settings for OpenROAD-flow-scripts
+
+FLOW_DIR    := $(patsubst %/,%,$(dir $(abspath $(lastword $(MAKEFILE_LIST)))))
+PROJECT_DIR := $(patsubst %/,%,$(dir $(FLOW_DIR)))
+
+# Design
+export DESIGN_NAME     = sarez_lto
+export DESIGN_NICKNAME = sarez_lto
+export PLATFORM        = asap7
+
+# The netlist comes from synthesis, which runs outside this flow.
+export SYNTH_NETLIST_FILES ?= $(PROJECT_DIR)/build/synthesis/sarez_lto.v
+export VERILOG_FILES       ?= $(SYNTH_NETLIST_FILES)
+export SDC_FILE            ?= $(PROJECT_DIR)/constraints/func.sdc
+
+# The flow's own variable is gone by the tree stage, where the SDC is read
+# again, so it is passed on under this name too.
+export FLOW_SDC_FILE = $(SDC_FILE)
+export SCAN_CHAINS_FILE = $(PROJECT_DIR)/constraints/scan_chains.tcl
+
+# Libraries and corners
+# Synthesis maps with the slow view. The macros have a typical view only,
+# which is loaded at both corners.
+export ASAP7_USE_VT ?= LVT RVT SLVT
+export CORNER        = WC
+export CORNERS       = slow fast
+
+MACRO_MASTERS = fakeram7_2048x39 fakeram7_128x64
+MACRO_LEFS    = $(foreach macro,$(MACRO_MASTERS),$(PLATFORM_DIR)/lef/$(macro).lef)
+MACRO_LIBS    = $(foreach macro,$(MACRO_MASTERS),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
+
+export ADDITIONAL_LEFS = $(MACRO_LEFS)
+export ADDITIONAL_LIBS = $(MACRO_LIBS)
+export SLOW_LIB_FILES  = $(WC_NLDM_LIB_FILES) $(MACRO_LIBS)
+export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(MACRO_LIBS)
+
+# Threads
+export NUM_CORES ?= 4
+
+# Floorplan
+# The outline is derived from the netlist's area at this utilization (macros
+# and scan flops included) and aspect ratio, with lane channels no narrower
+# than the width given. CORE_WIDTH and CORE_HEIGHT freeze it.
+export OUTLINE_UTILIZATION = 62
+export OUTLINE_ASPECT      = 2.0
+export LANE_CHANNEL_WIDTH  = 12.0
+export BUS_COLUMN_WIDTH    = 45.0
+export CORE_WIDTH         ?=
+export CORE_HEIGHT        ?=
+export PRE_FLOORPLAN_TCL   = $(FLOW_DIR)/outline.tcl
+export POST_FLOORPLAN_TCL  = $(FLOW_DIR)/post_floorplan.tcl
+export MACRO_ROWS_HALO_X   = 1.08
+export MACRO_ROWS_HALO_Y   = 1.08
+export TAPCELL_TCL         = $(FLOW_DIR)/taps.tcl
+export PDN_TCL             = $(FLOW_DIR)/pdn.tcl
+
+# Placement
+# The ports abut the octal and the PCS, and the bus pins sit inside the bus
+# column's fences, where a port buffer could not be legalized.
+export DONT_BUFFER_PORTS       = 1
+export PLACE_DENSITY           = 0.62
+export GPL_TIMING_DRIVEN       = 1
+export GPL_ROUTABILITY_DRIVEN  = 1
+export POST_GLOBAL_PLACE_TCL   = $(FLOW_DIR)/scan_stitch.tcl
+export PRE_DETAIL_PLACE_TCL    = $(FLOW_DIR)/bus_buffers.tcl
+export POST_DETAIL_PLACE_TCL   = $(FLOW_DIR)/place_repair.tcl
+export TNS_END_PERCENT         = 100
+
+# Clock tree
+# Repair after the tree waits until the SDC is read again with the tree
+# built, so that the port delays follow the tree. The hold margin is in ps,
+# the unit of the kit's Liberty.
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL           = $(FLOW_DIR)/cts_repair.tcl
+export HOLD_SLACK_MARGIN      = 10
+
+# Routing
+export MIN_ROUTING_LAYER     = M2
+export MAX_ROUTING_LAYER     = M7
+export MIN_CLK_ROUTING_LAYER = M4
+
+# Reports
+export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/layer_rc.tcl

@@ -217,10 +217,14 @@ bits read 0 and writes to them are ignored.
 
 An access ends with ``reg_error`` = 1 and no effect when the address is not
 mapped, when it writes a read-only register, or when it is refused during a
-run (below). It also ends with ``reg_error`` = 1 when the core is in reset
-during the access. The port then waits up to four ``clk_reg`` cycles for the
-core to leave reset, so an access raised in the first cycles after the core
-reset ends is served. Note that a ``LIST`` write that the core completed just
+run (below). It also ends with ``reg_error`` = 1 when the core enters reset
+during the access. An access that finds the core in reset is held for four
+``clk_reg`` cycles and is served if the core has left reset by then, so that
+an access raised just after ``rst_core_n`` rises is not refused. With the
+synchronizers in between, an access raised 16 ns or more before ``rst_core_n``
+rises always ends with ``reg_error``, one raised after ``rst_core_n`` rose is
+always served, and one raised in the 16 ns before may end either way, exactly
+once. Note that a ``LIST`` write that the core completed just
 before its reset may be reported with ``reg_error`` although it was written,
 because the list SRAM keeps its contents across the reset.
 

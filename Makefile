@@ -1,0 +1,163 @@
+# Sarez-LTO: synthesis, layout through the flow, and the checks that CI runs
+
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+.DEFAULT_GOAL := ci
+
+TOP := sarez_lto
+BUILD := build
+THREADS ?= 4
+FLOW_HOME ?= /opt/orfs/flow
+SIGNOFF_HOME ?= /opt/signoff
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+
+include tools/tools.mk
+
+# Sources
+design_field = $(if $(wildcard design.json),$(shell python3 -c 'import json; print(" ".join(json.load(open("design.json")).get("$(1)") or []))'))
+RTL_FILES ?= $(call design_field,files)
+RTL_INCLUDES ?= $(call design_field,inc)
+RTL_PARAMETERS ?=
+UNIT_MODULES := rx_data_pipe capture_fifo lane_averager correlator candidate_generator solve_engine \
+	best_tracker preset_handshake training_sequencer reg_block
+RESET_PORTS := rst_core_n rst_dsp_n rst_reg_n
+SDC_FUNC := constraints/func.sdc
+CONSTRAINTS := $(sort $(wildcard constraints/*.sdc constraints/*.tcl))
+FLOW_FILES := $(sort $(wildcard flow/*.mk flow/*.tcl))
+
+# Kit views
+# The Vt order matches the flow's, whose first flavour gives the flops and
+# clock buffers.
+VT_FLAVOURS := LVT RVT SLVT
+LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
+SLOW_LIBS := $(foreach vt,$(VT_FLAVOURS), \
+	$(LIB_DIR)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
+	$(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
+	$(LIB_DIR)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz \
+	$(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz \
+	$(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib)
+MACROS := fakeram7_2048x39 fakeram7_128x64
+MACRO_LIBS := $(foreach macro,$(MACROS),$(LIB_DIR)/$(macro).lib)
+MACRO_LEFS := $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
+TECH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+CELL_LEFS := $(foreach vt,$(VT_FLAVOURS),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(subst VT,,$(vt))_1x_220121a.lef)
+WIRE_RC := $(PLATFORM_DIR)/setRC.tcl
+
+# Cells kept out of the netlist
+# Every flop must have a scan twin for the swap after the floorplan, which
+# rules out DFFHQx4, DFFLQx4, the set-reset flop and the latches. Scan flops
+# come only from that swap, and the only clock gate is the one that the RTL
+# instantiates. The small and fractional drives are barred as in the kit's
+# own flow, to ease congestion.
+DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFLQx4* DFFASRHQNx1* DHLx* DLLx* \
+	ICGx2* ICGx3* ICGx4* ICGx5* ICGx6* ICGx8*
+
+# Stages
+# A stage runs again only when the content of its inputs or its command
+# changes. Its stamp holds the sha256 of both, and is written only after the
+# stage succeeds, so a failed stage runs again next time.
+STAMPS := $(BUILD)/stamps
+$(shell mkdir -p $(STAMPS))
+
+define when_changed
+$(file >$(STAMPS)/$(1).command,$(3))
+@sum=$$(sha256sum $(2) $(STAMPS)/$(1).command | sha256sum | cut -d ' ' -f 1); \
+if [ "$$sum" = "$$(cat $(STAMPS)/$(1) 2>/dev/null)" ]; then \
+	echo "$(1): inputs unchanged"; \
+else \
+	rm -f $(STAMPS)/$(1); \
+	$(3); \
+	echo "$$sum" > $(STAMPS)/$(1); \
+fi
+endef
+
+SYNTH_DIR := $(BUILD)/synthesis
+SYNTH_NETLIST := $(SYNTH_DIR)/$(TOP).v
+FLOW_WORK := $(abspath $(BUILD)/flow)
+RESULTS := $(FLOW_WORK)/results/asap7/$(TOP)/base
+PLACED_DEF := $(RESULTS)/3_place.odb.def
+
+FLOW := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(FLOW_WORK) \
+	SYNTH_NETLIST_FILES=$(abspath $(SYNTH_NETLIST)) DONT_USE_CELLS='$(DONT_USE)' \
+	NUM_CORES=$(THREADS) $(FLOW_TOOL_VARIABLES)
+
+# The flow copies the netlist in again on every call unless its copies are
+# named as up to date, which would redo every stage.
+FLOW_AFTER_SYNTH := $(FLOW) -o $(RESULTS)/1_2_yosys.v -o $(RESULTS)/1_2_yosys.sdc
+
+.PHONY: synth floorplan place route early check-floorplan check-floorplan-case equiv bench model unit ci clean
+
+synth:
+	$(call when_changed,synth,$(wildcard design.json) $(RTL_FILES) $(CONSTRAINTS) tools/synth.tcl, \
+		rm -rf $(SYNTH_DIR) && mkdir -p $(SYNTH_DIR) && $(call synthesize,$(SYNTH_DIR)))
+
+floorplan: synth
+	$(call when_changed,floorplan,$(STAMPS)/synth $(CONSTRAINTS) $(FLOW_FILES), \
+		$(FLOW) clean_synth clean_floorplan && $(FLOW) floorplan)
+
+place: floorplan
+	$(call when_changed,place,$(STAMPS)/floorplan $(CONSTRAINTS) $(FLOW_FILES), \
+		$(FLOW_AFTER_SYNTH) clean_place && $(FLOW_AFTER_SYNTH) place)
+
+route: place
+	$(call when_changed,route,$(STAMPS)/place $(CONSTRAINTS) $(FLOW_FILES), \
+		$(FLOW_AFTER_SYNTH) clean_cts clean_route clean_finish && $(FLOW_AFTER_SYNTH) finish)
+
+$(PLACED_DEF): place
+	$(call when_changed,placed_def,$(STAMPS)/place, \
+		rm -f $@ && $(FLOW_AFTER_SYNTH) $(notdir $@))
+
+early: $(PLACED_DEF)
+	signoff run signoff/$(TOP).toml --early $(PLACED_DEF)
+
+check-floorplan: place
+	$(FLOW_AFTER_SYNTH) run RUN_SCRIPT=$(abspath scripts/check_floorplan.tcl)
+
+# The check must fail on a placed case with a turned macro, a moved lane pin
+# and missing bus pins.
+check-floorplan-case: place
+	! $(FLOW_AFTER_SYNTH) run RUN_SCRIPT=$(abspath scripts/check_floorplan.tcl) \
+		CHECK_DEF=$(abspath tests/cases/floorplan_bad.def) MAX_ROUTING_LAYER=M9 > $(BUILD)/floorplan_case.log 2>&1
+	grep -q '^FAIL macro_orientation' $(BUILD)/floorplan_case.log
+	grep -q '^FAIL routing_layers' $(BUILD)/floorplan_case.log
+
+# Equivalence of a netlist with the RTL, by default the synthesized one
+EQUIV_NETLIST ?= $(SYNTH_NETLIST)
+
+equiv: synth
+	$(call prove_equivalence,$(BUILD)/equiv,$(EQUIV_NETLIST))
+
+bench:
+	signoff run signoff/$(TOP).toml --only lock,design,bench --out $(BUILD)/signoff-bench
+
+# Testbenches of the model and the units, in Verilator
+# A file list names its testbench, whose top module has the list's name.
+# Each build is held to 8 GB and five minutes, because Verilator can grow
+# without bound on functions that it inlines at every call.
+VERILATOR_FLAGS := --binary --timing -Wno-fatal -j $(THREADS)
+VERILATOR_LIMITS := ulimit -v 8000000 && timeout 300
+
+verilate_and_run = mkdir -p $(BUILD)/sim && ( $(VERILATOR_LIMITS) verilator $(VERILATOR_FLAGS) -f $(1) \
+	--top-module $(basename $(notdir $(1))) -Mdir $(BUILD)/sim/$(basename $(notdir $(1))) ) && \
+	timeout 600 $(BUILD)/sim/$(basename $(notdir $(1)))/V$(basename $(notdir $(1)))
+
+model:
+	$(call verilate_and_run,model/model_test.f)
+
+unit:
+	$(foreach list,$(sort $(wildcard tests/unit/*.f)),$(call verilate_and_run,$(list)) &&) true
+
+# The flow stops at placement until the design first routes.
+ci:
+	$(MAKE) bench
+	$(MAKE) model
+	$(MAKE) unit
+	$(MAKE) synth
+	$(MAKE) place
+	$(MAKE) check-floorplan
+	$(MAKE) check-floorplan-case
+	$(MAKE) early
+
+clean:
+	rm -rf $(STAMPS) $(SYNTH_DIR) $(FLOW_WORK) $(BUILD)/sim $(BUILD)/signoff-bench

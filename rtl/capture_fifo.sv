@@ -115,10 +115,14 @@ module capture_fifo (
     end
 
     // Read pointer
+    // A one-hot copy of the read address selects the entry, so the read mux
+    // needs no decoder between the pointer flops and the averager.
     logic [POINTER_BITS-1:0] rd_count;
     logic [POINTER_BITS-1:0] rd_count_next;
     logic [POINTER_BITS-1:0] rd_gray;
     logic [POINTER_BITS-1:0] wr_gray_on_rd;
+    logic [DEPTH-1:0]        rd_select;
+    logic [20:0]             rd_entry;
 
     assign rd_valid = ~rd_side_rst & (rd_gray != wr_gray_on_rd);
     assign rd_count_next = rd_count + 1'b1;
@@ -127,15 +131,24 @@ module capture_fifo (
         if (rd_side_rst) begin
             rd_count <= '0;
             rd_gray <= '0;
+            rd_select <= DEPTH'(1);
         end else if (rd_pop && rd_valid) begin
             rd_count <= rd_count_next;
             rd_gray <= rd_count_next ^ (rd_count_next >> 1);
+            rd_select <= {rd_select[DEPTH-2:0], rd_select[DEPTH-1]};
         end
     end
 
     // The entry under the read pointer was written at least two read edges
     // before its pointer arrived, and stays unchanged until it is popped.
-    assign {rd_phase, rd_sample} = storage[rd_count[POINTER_BITS-2:0]];
+    always_comb begin
+        rd_entry = '0;
+        for (int i = 0; i < DEPTH; i++) begin
+            rd_entry = rd_entry | ({21{rd_select[i]}} & storage[i]);
+        end
+    end
+
+    assign {rd_phase, rd_sample} = rd_entry;
 
     // Crossings
     for (genvar i = 0; i < POINTER_BITS; i++) begin : pointer_sync

@@ -70,19 +70,25 @@ module correlator (
     endfunction
 
     // At phase 0 the window holds q[(0 - k) mod 8191] at position k: q[0] at
-    // position 0 and q[8190] down to q[8128] at positions 1 to 63.
-    function automatic logic [2*TAPS-1:0] window_at_phase_0();
-        logic [2*TAPS-1:0] window;
+    // position 0 and q[8190] down to q[8128] at positions 1 to 63. Each
+    // position keeps its level one-hot in bits 3k + 2 to 3k (q = 3 to 1), with
+    // q = 0 as all zeros.
+    function automatic logic [2:0] select_of(input logic [1:0] level);
+        return {level == 2'd3, level == 2'd2, level == 2'd1};
+    endfunction
+
+    function automatic logic [3*TAPS-1:0] window_at_phase_0();
+        logic [3*TAPS-1:0] window;
         logic [12:0] state;
         state = state_of_symbol_8128();
         for (int i = 0; i < TAPS; i++) begin
-            window[2*(TAPS-1-i) +: 2] = level_of(state[12:11]);
+            window[3*(TAPS-1-i) +: 3] = select_of(level_of(state[12:11]));
             state = step_forward(step_forward(state));
         end
         return window;
     endfunction
 
-    localparam logic [2*TAPS-1:0] WINDOW_START = window_at_phase_0();
+    localparam logic [3*TAPS-1:0] WINDOW_START = window_at_phase_0();
     localparam logic [12:0] STATE_SYMBOL_1 = step_forward(step_forward(13'h1fff));
 
     typedef enum logic [2:0] {
@@ -105,7 +111,7 @@ module correlator (
     logic [ENTRY_BITS-1:0] entry [TAPS];
     logic [ENTRY_BITS-1:0] writer;
 
-    logic [2*TAPS-1:0] window;
+    logic [3*TAPS-1:0] window;
     logic [12:0] pattern_state;
 
     logic sample_valid;
@@ -130,12 +136,13 @@ module correlator (
     logic [15:0] operand_b;
     logic signed [15:0] multiplier_a;
     logic signed [15:0] multiplier_b;
+    logic signed [19:0] partial_nibble [4];
     logic signed [23:0] partial_low;
     logic signed [23:0] partial_high;
     logic signed [31:0] product;
-    logic [3:1] product_valid;
-    logic [3:1] product_first;
-    logic [3:1] product_last;
+    logic [4:1] product_valid;
+    logic [4:1] product_first;
+    logic [4:1] product_last;
     logic signed [SUM_BITS-1:0] lag_sum;
     logic signed [SUM_BITS-1:0] lag_total;
     logic [31:0] r_hold;
@@ -283,7 +290,7 @@ module correlator (
             window <= WINDOW_START;
             pattern_state <= STATE_SYMBOL_1;
         end else if (term_valid) begin
-            window <= {window[2*TAPS-3:0], level_of(pattern_state[12:11])};
+            window <= {window[3*TAPS-4:0], select_of(level_of(pattern_state[12:11]))};
             pattern_state <= step_forward(step_forward(pattern_state));
         end
     end
@@ -294,7 +301,7 @@ module correlator (
     // last addition. rotate and accumulate are never both set, and an entry
     // with neither set is cleared.
     for (genvar k = 0; k < TAPS; k++) begin : tap
-        logic [1:0] level;
+        logic [2:0] select;
         logic [20:0] increment;
         logic [11:0] low;
         logic [11:0] middle;
@@ -304,10 +311,10 @@ module correlator (
         logic [ENTRY_BITS-1:0] total;
         logic [ENTRY_BITS-1:0] follow;
 
-        assign level = window[2*k +: 2];
-        assign increment = ({21{level == 2'd1}} & addend_single)
-                         | ({21{level == 2'd2}} & addend_double)
-                         | ({21{level == 2'd3}} & addend_triple);
+        assign select = window[3*k +: 3];
+        assign increment = ({21{select[0]}} & addend_single)
+                         | ({21{select[1]}} & addend_double)
+                         | ({21{select[2]}} & addend_triple);
 
         assign low = {1'b0, entry[k][10:0]} + {1'b0, increment[10:0]};
         assign middle = {1'b0, entry[k][21:11]} + {2'b0, increment[20:11]} + 12'(carry_low);
@@ -383,6 +390,9 @@ module correlator (
     end
 
     // Multiplier and lag sum
+    // The multiplier takes four stages, so the last product of pass m reaches
+    // r_hold at the end of position 3 of pass m + 1. The write of r[0] at
+    // position 4 of pass 1 therefore has no cycle to spare.
     always_ff @(posedge clk) begin
         multiplier_a <= entry[0][15:0];
         multiplier_b <= operand_b;
@@ -390,24 +400,32 @@ module correlator (
         product_first[1] <= position == 6'(pass);
         product_last[1] <= position == 6'(TAPS - 1);
 
-        partial_low <= multiplier_a * $signed({1'b0, multiplier_b[7:0]});
-        partial_high <= multiplier_a * $signed(multiplier_b[15:8]);
+        partial_nibble[0] <= multiplier_a * $signed({1'b0, multiplier_b[3:0]});
+        partial_nibble[1] <= multiplier_a * $signed({1'b0, multiplier_b[7:4]});
+        partial_nibble[2] <= multiplier_a * $signed({1'b0, multiplier_b[11:8]});
+        partial_nibble[3] <= multiplier_a * $signed(multiplier_b[15:12]);
         product_valid[2] <= product_valid[1];
         product_first[2] <= product_first[1];
         product_last[2] <= product_last[1];
 
-        product <= (32'(partial_high) <<< 8) + 32'(partial_low);
+        partial_low <= 24'(partial_nibble[0]) + (24'(partial_nibble[1]) <<< 4);
+        partial_high <= 24'(partial_nibble[2]) + (24'(partial_nibble[3]) <<< 4);
         product_valid[3] <= product_valid[2];
         product_first[3] <= product_first[2];
         product_last[3] <= product_last[2];
+
+        product <= (32'(partial_high) <<< 8) + 32'(partial_low);
+        product_valid[4] <= product_valid[3];
+        product_first[4] <= product_first[3];
+        product_last[4] <= product_last[3];
     end
 
-    assign lag_total = (product_first[3] ? '0 : lag_sum) + SUM_BITS'(product);
+    assign lag_total = (product_first[4] ? '0 : lag_sum) + SUM_BITS'(product);
 
     always_ff @(posedge clk) begin
-        if (product_valid[3]) begin
+        if (product_valid[4]) begin
             lag_sum <= lag_total;
-            if (product_last[3]) begin
+            if (product_last[4]) begin
                 r_hold <= 32'(lag_total >>> 6);
             end
         end

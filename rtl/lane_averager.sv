@@ -120,28 +120,42 @@ module lane_averager (
     assign forward_far = out_valid & (out_bank == in_bank) & (out_word == in_word);
 
     // Phase sequence and counts
-    // The stride is taken at the arm, so the phase adder starts from a local
-    // flop rather than from the register file.
+    // The stride and the period count come from the register file across the
+    // die, so both are copied at the arm. Writes are refused during a run,
+    // which keeps the copies equal to the registers.
     logic [12:0] run_stride;
-    logic [12:0] phase_sum;
-    logic [13:0] phase_sum_wrapped;
+    logic [10:0] run_periods_m1;
+    logic [12:0] expected_after;
     logic [12:0] phase_count;
     logic [10:0] period_count;
     logic        last_sample;
 
-    assign phase_sum = in_phase + run_stride;
-    assign phase_sum_wrapped = {1'b0, in_phase} + {1'b0, run_stride} + 14'd1;
-    assign last_sample = (phase_count == LAST_PHASE) && (period_count == periods_m1);
+    function automatic logic [12:0] advance(input logic [12:0] phase, input logic [12:0] step);
+        logic [12:0] sum;
+        logic [13:0] sum_wrapped;
+        sum = phase + step;
+        sum_wrapped = {1'b0, phase} + {1'b0, step} + 14'd1;
+        return sum_wrapped[13] ? sum_wrapped[12:0] : sum;
+    endfunction
+
+    assign last_sample = (phase_count == LAST_PHASE) && (period_count == run_periods_m1);
 
     always_ff @(posedge clk) begin
         if (arm) begin
             run_stride <= stride;
+            run_periods_m1 <= periods_m1;
         end
     end
 
+    // An issued phase always equals expected (or 0 at the start), so the
+    // phase after it is computed ahead from expected_after. The modulo adder
+    // then starts at a local flop instead of the FIFO output.
     always_ff @(posedge clk) begin
-        if (issue) begin
-            expected <= phase_sum_wrapped[13] ? phase_sum_wrapped[12:0] : phase_sum;
+        if (state == CLEAR) begin
+            expected_after <= advance(13'd0, run_stride);
+        end else if (issue) begin
+            expected <= expected_after;
+            expected_after <= advance(expected_after, run_stride);
         end
     end
 
@@ -297,6 +311,9 @@ module lane_averager (
 
     // Add
     // Sources: the previous sum, the one before it, and the two banks
+    /* verilator lint_off UNUSEDSIGNAL */
+    logic [38:0] bank_rdata [2];
+    /* verilator lint_on UNUSEDSIGNAL */
     logic [37:0] read_data [2];
     logic [37:0] write_word;
     logic [37:0] last_word;
@@ -340,8 +357,6 @@ module lane_averager (
     logic       sum_out_valid;
     logic       sum_out_bank;
     logic       sum_out_half;
-    logic       sum_bank;
-    logic       sum_half;
 
     assign sum_accept = sum_read & done & ~arm;
 
@@ -362,20 +377,21 @@ module lane_averager (
         sum_read_half <= sum_phase[12];
         sum_out_bank <= sum_read_bank;
         sum_out_half <= sum_read_half;
-        sum_bank <= sum_out_bank;
-        sum_half <= sum_out_half;
     end
 
-    assign sum_data = sum_half ? read_data[sum_bank][37:19] : read_data[sum_bank][18:0];
+    // The sum is picked straight from the SRAM output into its own register,
+    // because sum_data crosses the die to the correlator within the cycle.
+    always_ff @(posedge clk) begin
+        if (sum_out_valid) begin
+            sum_data <= sum_out_half ? bank_rdata[sum_out_bank][37:19] : bank_rdata[sum_out_bank][18:0];
+        end
+    end
 
     // Banks
     // Bit 38 of every word is written 0 and never read.
     logic        bank_ce [2];
     logic        bank_we [2];
     logic [10:0] bank_addr [2];
-    /* verilator lint_off UNUSEDSIGNAL */
-    logic [38:0] bank_rdata [2];
-    /* verilator lint_on UNUSEDSIGNAL */
 
     for (genvar b = 0; b < 2; b++) begin : bank
         always_ff @(posedge clk) begin

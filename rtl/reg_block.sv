@@ -135,25 +135,42 @@ module reg_block (
         .q   (req_seen)
     );
 
-    // Decode
+    // Access copy
     // The address, data and direction come from clk_reg flops that hold
-    // still while the request is up, so they are read here without a
-    // synchronizer.
-    assign is_list = xfer_addr[11];
-    assign is_result = xfer_addr[11:3] == 9'h002;
-    assign is_mmse = xfer_addr[11:3] == 9'h003;
-    assign start_write = xfer_write && xfer_addr == ADDR_CONTROL && xfer_wdata[0];
+    // still while the request is up. Core flops follow them until the
+    // synchronized request rises, so the crossing ends at a flop and the
+    // decode gets a whole core cycle. The last copy is taken a full core
+    // cycle after the first synchronizer flop can have seen the request, and
+    // the crossing bound keeps the data path within one core period, so it
+    // has settled.
+    logic        access_write;
+    logic [11:0] access_addr;
+    logic [34:0] access_wdata;
+
+    always_ff @(posedge core_clk) begin
+        if (!req_seen) begin
+            access_write <= xfer_write;
+            access_addr <= xfer_addr;
+            access_wdata <= xfer_wdata;
+        end
+    end
+
+    // Decode
+    assign is_list = access_addr[11];
+    assign is_result = access_addr[11:3] == 9'h002;
+    assign is_mmse = access_addr[11:3] == 9'h003;
+    assign start_write = access_write && access_addr == ADDR_CONTROL && access_wdata[0];
 
     always_comb begin
         config_write = 1'b0;
-        case (xfer_addr)
+        case (access_addr)
             ADDR_LANE_ENABLE,
             ADDR_PERIODS,
             ADDR_STRIDE,
             ADDR_LIST_LENGTH,
             ADDR_NOISE_RATIO,
             ADDR_CURSOR_DELAY: begin
-                config_write = xfer_write;
+                config_write = access_write;
             end
             default: begin
             end
@@ -168,22 +185,22 @@ module reg_block (
         read_data = '0;
         access_error = 1'b0;
         if (is_result) begin
-            read_data = {result_valid[xfer_addr[2:0]], 23'd0, result_index[xfer_addr[2:0]]};
-            access_error = xfer_write;
+            read_data = {result_valid[access_addr[2:0]], 23'd0, result_index[access_addr[2:0]]};
+            access_error = access_write;
         end else if (is_mmse) begin
-            read_data = {3'd0, result_mmse[xfer_addr[2:0]]};
-            access_error = xfer_write;
+            read_data = {3'd0, result_mmse[access_addr[2:0]]};
+            access_error = access_write;
         end else begin
-            case (xfer_addr)
+            case (access_addr)
                 ADDR_ID: begin
                     read_data = BLOCK_ID;
-                    access_error = xfer_write;
+                    access_error = access_write;
                 end
                 ADDR_CONTROL: begin
                 end
                 ADDR_STATUS: begin
                     read_data = {11'd0, lane_finished, preset_pending, 6'd0, run_done, run_busy};
-                    access_error = xfer_write;
+                    access_error = access_write;
                 end
                 ADDR_LANE_ENABLE: begin
                     read_data = {27'd0, lane_enable};
@@ -208,18 +225,21 @@ module reg_block (
                 end
                 ADDR_PERF_CANDIDATE: begin
                     read_data = {24'd0, perf_candidate};
-                    access_error = xfer_write;
+                    access_error = access_write;
                 end
                 ADDR_PERF_LIST: begin
                     read_data = {15'd0, perf_list};
-                    access_error = xfer_write;
+                    access_error = access_write;
                 end
                 default: begin
                     access_error = 1'b1;
                 end
             endcase
         end
-        if (xfer_write || refused) begin
+        // A refused read is always a list read, whose data is already 0 here,
+        // so only writes clear the data. That keeps the refusal, and the
+        // preset flags that it waits for, out of the read data path.
+        if (access_write) begin
             read_data = '0;
         end
         access_error = access_error || refused;
@@ -248,9 +268,9 @@ module reg_block (
                     if (req_seen) begin
                         if (is_list && !refused) begin
                             host_open <= 1'b1;
-                            host_write <= xfer_write;
-                            host_index <= xfer_addr[10:0];
-                            host_wdata <= xfer_wdata;
+                            host_write <= access_write;
+                            host_index <= access_addr[10:0];
+                            host_wdata <= access_wdata;
                             open_count <= '0;
                             core_state <= CORE_LIST_OPEN;
                         end else begin
@@ -309,13 +329,13 @@ module reg_block (
             noise_ratio <= 16'h0148;
             cursor_delay <= 6'd24;
         end else if (core_state == CORE_IDLE && req_seen && config_write && !refused) begin
-            case (xfer_addr)
-                ADDR_LANE_ENABLE: lane_enable <= xfer_wdata[7:0];
-                ADDR_PERIODS: periods_m1 <= xfer_wdata[10:0];
-                ADDR_STRIDE: stride <= xfer_wdata[12:0];
-                ADDR_LIST_LENGTH: list_length_value <= xfer_wdata[11:0];
-                ADDR_NOISE_RATIO: noise_ratio <= xfer_wdata[15:0];
-                default: cursor_delay <= xfer_wdata[5:0];
+            case (access_addr)
+                ADDR_LANE_ENABLE: lane_enable <= access_wdata[7:0];
+                ADDR_PERIODS: periods_m1 <= access_wdata[10:0];
+                ADDR_STRIDE: stride <= access_wdata[12:0];
+                ADDR_LIST_LENGTH: list_length_value <= access_wdata[11:0];
+                ADDR_NOISE_RATIO: noise_ratio <= access_wdata[15:0];
+                default: cursor_delay <= access_wdata[5:0];
             endcase
         end
     end
@@ -346,10 +366,10 @@ module reg_block (
         clear_phase_break = '0;
         clear_overflow = '0;
         clear_invalid = '0;
-        if (core_state == CORE_IDLE && req_seen && xfer_write && xfer_addr == ADDR_ERROR) begin
-            clear_phase_break = xfer_wdata[7:0];
-            clear_overflow = xfer_wdata[15:8];
-            clear_invalid = xfer_wdata[23:16];
+        if (core_state == CORE_IDLE && req_seen && access_write && access_addr == ADDR_ERROR) begin
+            clear_phase_break = access_wdata[7:0];
+            clear_overflow = access_wdata[15:8];
+            clear_invalid = access_wdata[23:16];
         end
     end
 

@@ -92,14 +92,32 @@ module training_sequencer #(
     logic [NUM_ENGINES-1:0] dispatched_before;
 
     // Next lane to correlate
+    // The lowest lane left is picked one cycle after corr_todo changes. That
+    // is early enough, because corr_todo changes only at the start of a run
+    // and when the correlator finishes, and CORR_IDLE reads the pick at
+    // least four cycles after either. The one-hot pick keeps the lanes' done
+    // flags two gates from the state logic.
+    logic [7:0] next_pick;
+    logic       next_done;
+
+    always_ff @(posedge clk) begin
+        if (rst) begin
+            next_pick <= '0;
+        end else begin
+            next_pick <= corr_todo & (~corr_todo + 8'd1);
+        end
+    end
+
     always_comb begin
         next_lane = '0;
-        for (int l = 7; l >= 0; l--) begin
-            if (corr_todo[l]) begin
-                next_lane = 3'(l);
+        for (int l = 0; l < 8; l++) begin
+            if (next_pick[l]) begin
+                next_lane = next_lane | 3'(l);
             end
         end
     end
+
+    assign next_done = (next_pick & lane_done) != '0;
 
     // The done levels of the averagers and the generator still show the last
     // run for a few cycles after a new command, so they are read only after
@@ -148,7 +166,7 @@ module training_sequencer #(
         if (run_state == RUN_ACTIVE) begin
             case (corr_state)
                 CORR_IDLE: begin
-                    if (arm_settle == '0 && corr_todo != '0 && lane_done[next_lane]) begin
+                    if (arm_settle == '0 && corr_todo != '0 && next_done) begin
                         corr_lane_next = next_lane;
                         corr_state_next = CORR_OPEN;
                     end

@@ -81,6 +81,12 @@ The units other than the engines add up to 38,000 cells and three engines to
 ``NUM_ENGINES`` (1 to 4, planned 3) is then set once to bring the total
 nearest 83,000.
 
+The first synthesis gave 51,000 cells for the units other than the engines
+and 41,159 for each engine, whose 24-bit multipliers (see Precision) and the
+kit's inverting flops put it far over its budget. ``NUM_ENGINES`` is therefore
+1, about 92,000 cells in all. The run record First synthesis and the engine
+count gives the figures by unit.
+
 Averaging
 ---------
 
@@ -280,7 +286,9 @@ the lane's result registers and starts its preset transfer.
 
 Three engines clear a 48-entry list in 16 x 1,024 cycles or less
 (``list_cycles``, from the first candidate's dispatch to the tracker holding
-the lane's final result; limit 16,400).
+the lane's final result; limit 16,400). With one engine the list takes 48
+candidates in a row, about 43,000 cycles, which misses that limit until the
+engine is small enough for three to fit.
 
 Clock-domain crossings and resets
 ---------------------------------

@@ -1,7 +1,7 @@
 // Sarez-LTO top level: lane path, scoring units, control and the RX data bus
 
 module sarez_lto #(
-    parameter int NUM_ENGINES = 3
+    parameter int NUM_ENGINES = 1
 ) (
     input  logic            clk_core,
     input  logic            rst_core_n,

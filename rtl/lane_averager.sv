@@ -381,9 +381,13 @@ module lane_averager (
 
     // The sum is picked straight from the SRAM output into its own register,
     // because sum_data crosses the die to the correlator within the cycle.
+    // It is 0 in every cycle without a sum, so the top can OR the eight lanes
+    // together instead of selecting one across the die.
     always_ff @(posedge clk) begin
         if (sum_out_valid) begin
             sum_data <= sum_out_half ? bank_rdata[sum_out_bank][37:19] : bank_rdata[sum_out_bank][18:0];
+        end else begin
+            sum_data <= '0;
         end
     end
 

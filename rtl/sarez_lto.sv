@@ -112,6 +112,8 @@ module sarez_lto #(
     /* verilator lint_on UNUSEDSIGNAL */
     logic        corr_ready;
     logic        corr_sum_read;
+    logic        corr_sum_valid;
+    logic [18:0] corr_sum_data;
     logic [12:0] corr_sum_phase;
     logic        bcast_valid;
     logic [6:0]  bcast_index;
@@ -237,6 +239,17 @@ module sarez_lto #(
         .gated_clk   (corr_clk)
     );
 
+    // Lane sums
+    // Only the lane that the correlator reads drives a sum, and every other
+    // lane drives 0, so an OR of the lanes serves as the select.
+    always_comb begin
+        corr_sum_valid = |lane_sum_valid;
+        corr_sum_data = '0;
+        for (int l = 0; l < NUM_LANES; l++) begin
+            corr_sum_data = corr_sum_data | lane_sum_data[l];
+        end
+    end
+
     correlator u_corr (
         .clk         (corr_clk),
         .rst         (rst_core),
@@ -245,8 +258,8 @@ module sarez_lto #(
         .ready       (corr_ready),
         .sum_read    (corr_sum_read),
         .sum_phase   (corr_sum_phase),
-        .sum_valid   (lane_sum_valid[corr_lane]),
-        .sum_data    (lane_sum_data[corr_lane]),
+        .sum_valid   (corr_sum_valid),
+        .sum_data    (corr_sum_data),
         .bcast_start (bcast_start),
         .bcast_valid (bcast_valid),
         .bcast_index (bcast_index),

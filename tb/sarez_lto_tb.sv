@@ -82,6 +82,10 @@ module sarez_lto_tb;
   logic            reg_write = 0;
   logic [11:0]     reg_addr = '0;
   logic [34:0]     reg_wdata = '0;
+  logic            host_req = 0;
+  logic            host_write = 0;
+  logic [11:0]     host_addr = '0;
+  logic [34:0]     host_wdata = '0;
   logic            reg_ack;
   logic [34:0]     reg_rdata;
   logic            reg_error;
@@ -469,10 +473,10 @@ module sarez_lto_tb;
           finish_bench();
         end
       end
-      reg_req <= 1;
-      reg_write <= write;
-      reg_addr <= addr;
-      reg_wdata <= data;
+      host_req = 1;
+      host_write = write;
+      host_addr = addr;
+      host_wdata = data;
       reg_acks = 0;
       acked = 0;
       error = 0;
@@ -504,10 +508,10 @@ module sarez_lto_tb;
         repeat (host_hold) @(negedge clk_reg);
         host_hold = random_range(0, 2);
       end
-      reg_req <= 0;
-      reg_write <= next_random() % 2 == 1;
-      reg_addr <= 12'(next_random());
-      reg_wdata <= {3'(next_random()), 32'(next_random())};
+      host_req = 0;
+      host_write = next_random() % 2 == 1;
+      host_addr = 12'(next_random());
+      host_wdata = {3'(next_random()), 32'(next_random())};
 
       cycles = 0;
       while (acked && rst_reg_n) begin
@@ -1337,16 +1341,16 @@ module sarez_lto_tb;
         fail("a write was acknowledged although rst_reg_n fell with it");
       #(RESET_NS);
       @(negedge clk_reg);
-      reg_req <= 1;
-      reg_write <= 1;
-      reg_addr <= ADDR_PERIODS;
-      reg_wdata <= 35'd9;
+      host_req = 1;
+      host_write = 1;
+      host_addr = ADDR_PERIODS;
+      host_wdata = 35'd9;
       repeat (4) begin
         @(negedge clk_reg);
         if (reg_ack !== 1'b0)
           fail("reg_ack during the register port reset");
       end
-      reg_req <= 0;
+      host_req = 0;
       @(negedge clk_reg);
       rst_reg_n = 1;
 
@@ -1415,13 +1419,13 @@ module sarez_lto_tb;
           if (core)
             core_reset_effects();
           if (!register && step == 0) begin
-            // Raised five clk_reg cycles before the core reset is released, so
+            // Raised six clk_reg cycles before the core reset is released, so
             // outside the window in which either outcome is allowed
-            #(hold - 5.0 * REG_NS);
+            #(hold - 6.0 * REG_NS);
             fork
               reg_access(0, ADDR_STRIDE, '0, rdata, error, acked);
               begin
-                #(5.0 * REG_NS);
+                #(6.0 * REG_NS);
                 release_resets();
               end
             join
@@ -1863,6 +1867,19 @@ module sarez_lto_tb;
     lane_sample <= sample_word;
     lane_phase <= phase_word;
     lane_preset_ack <= ack_word;
+  end
+
+  // Register port driver
+  // The bench's class tasks set the host_* variables, and this process puts
+  // them on the pins just after each falling edge. Verilator does not wake
+  // the design's combinational logic on writes made inside class tasks,
+  // which left netlist logic on reg_req stale for a cycle.
+  always @(negedge clk_reg) begin
+    #0.01;
+    reg_req <= host_req;
+    reg_write <= host_write;
+    reg_addr <= host_addr;
+    reg_wdata <= host_wdata;
   end
 
   // Register port monitor

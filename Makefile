@@ -86,7 +86,7 @@ FLOW := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 # named as up to date, which would redo every stage.
 FLOW_AFTER_SYNTH := $(FLOW) -o $(RESULTS)/1_2_yosys.v -o $(RESULTS)/1_2_yosys.sdc
 
-.PHONY: synth floorplan place route early check-floorplan check-floorplan-case equiv bench model unit ci clean
+.PHONY: synth floorplan place route early check-floorplan check-floorplan-case picture equiv bench model unit ci clean
 
 synth:
 	$(call when_changed,synth,$(wildcard design.json) $(RTL_FILES) $(CONSTRAINTS) tools/synth.tcl, \
@@ -121,6 +121,11 @@ check-floorplan-case: place
 		CHECK_DEF=$(abspath tests/cases/floorplan_bad.def) MAX_ROUTING_LAYER=M9 > $(BUILD)/floorplan_case.log 2>&1
 	grep -q '^FAIL macro_orientation' $(BUILD)/floorplan_case.log
 	grep -q '^FAIL routing_layers' $(BUILD)/floorplan_case.log
+
+# Layout picture for the README, drawn by OpenROAD from the placed DEF
+picture: $(PLACED_DEF)
+	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) LAYOUT_DEF=$(PLACED_DEF) \
+		LAYOUT_PNG=$(abspath doc/layout.png) openroad -no_splash -exit scripts/layout_picture.tcl
 
 # Equivalence of a netlist with the RTL, by default the synthesized one
 EQUIV_NETLIST ?= $(SYNTH_NETLIST)

@@ -1151,11 +1151,14 @@ module sarez_lto_tb;
       full_run(8'h80, "one bank");
       clear_errors("one bank");
 
-      // A stride of 4095 brings every word back two samples later, while it is still in flight
+      // A stride of 4095 brings every word back two samples later, while it is still in flight.
+      // The one candidate has a single small tap, so that its MMSE, checked on every lane,
+      // takes the engine's scaling far from the usual range, with little noise and a late cursor.
       stream_junk[6] = 0;
-      random_list(2, entries);
+      entries.delete();
+      entries.push_back(pack_taps('{0, 1, 0, 0, 0}));
       write_list(entries);
-      configure(8'hFF, 1, 4095, 2, 'h148, 24);
+      configure(8'hFF, 1, 4095, 1, 'h0004, 30);
       for (int l = 0; l < LANES; l++)
         lane_stream(l, 1);
       full_run(8'hFF, "words in flight");

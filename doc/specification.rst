@@ -371,8 +371,15 @@ The outline is a rectangle about twice as wide as tall. With the generator's
 SRAM upright in the lane row (an SRAM is never rotated, because its bit cells
 must keep the fins of the rest of the die), the lane row holds 17 SRAMs of
 20.33 um beside nine logic channels and the bus column. The outline is fixed
-at RTL freeze from the synthesized area at 62% starting utilization; the plan
-is about 498 x 237 um.
+at RTL freeze from the synthesized area at 62% starting utilization. Until
+then the floorplan derives it from the netlist: the core is twice as wide as
+tall at 62% of the cell area (flops counted at their scan twins' area) plus
+the macro area, but at least as wide as the lane row (17 x 20.33 um of
+macros, nine channels of at least 12 um and a 45 um bus column, 498.6 um),
+and its height is rounded up to eight rows (2.16 um). The trial netlist has
+15,600 um2 of cells and 59,023 um2 of SRAM, so the row sets the width: a
+498.64 x 241.92 um core inside a 502.96 x 246.24 um die (aspect 2.04, 61.9%
+at the outline, 62.3% after placement).
 
 .. code-block:: text
 

@@ -134,7 +134,7 @@ equiv: synth
 	$(call prove_equivalence,$(BUILD)/equiv,$(EQUIV_NETLIST))
 
 bench:
-	signoff run signoff/$(TOP).toml --only lock,design,bench --out $(BUILD)/signoff-bench
+	signoff run signoff/$(TOP).toml --only lock,design,bench,mutants --out $(BUILD)/signoff-bench
 
 # Testbenches of the model and the units, in Verilator
 # A file list names its testbench, whose top module has the list's name.

@@ -267,12 +267,15 @@ Schedule and bound
 
 An engine holds rows i mod 4 of W and L' in its four ``sram_128x64`` banks
 (two 32-bit entries a word) with two 24 x 24 multipliers a bank. The factorization
-needs about 2,900 products and 26 pivot reciprocals. Each pivot is a serial
-step: the last product of row j, the reciprocal (a radix-4 divider, nine
-cycles), and L'[j+1][j]. The products of the next column over k < j do not
+needs about 2,900 products and 25 pivot reciprocals (the first is trivial).
+Each pivot is a serial step: the last product of row j, the reciprocal (a
+radix-4 divider on the 24-bit mantissa, 14 cycles with normalization), and
+L'[j+1][j]. The products of the next column over k < j do not
 wait for the reciprocal, so they overlap it. A candidate must finish within
 1,024 core cycles from its dispatch to its result, formation included. The
-testbench measures the longest (``candidate_cycles``).
+testbench measures the longest (``candidate_cycles``). The schedule does not
+depend on data, so every candidate takes the same time: 896 cycles, of which
+123 form the equations, 763 factor them and 9 return the result.
 
 Scoring and presets
 -------------------
@@ -502,7 +505,10 @@ clock, 16 entries of {phase, sample}):
 ``solve_engine`` (region ``eng<n>``), with its four ``sram_128x64`` inside:
 
 - ``clk``, ``rst``, ``noise_ratio[15:0]``, ``cursor_delay[5:0]``
-- load: ``bcast_valid``, ``bcast_index[6:0]``, ``bcast_data[31:0]``
+- load: ``bcast_valid``, ``bcast_index[6:0]``, ``bcast_data[31:0]``; a
+  broadcast never overlaps a solve, and ``cursor_delay`` and ``noise_ratio``
+  hold from the broadcast to the lane's last result, because the engine keeps
+  only the h window around the cursor
 - candidate: ``cand_valid`` (pulse), ``cand_index[10:0]``,
   ``cand_taps[34:0]``; ``ready`` (idle and no result waiting)
 - result: ``result_valid`` (level until ``result_taken``),

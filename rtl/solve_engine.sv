@@ -1095,9 +1095,7 @@ module solve_engine (
         end
     end
 
-    solve_mult #(
-        .SHIFT (1'b0)
-    ) u_lprime0 (
+    solve_mult u_lprime0 (
         .clk     (clk),
         .a       (lane_a[0]),
         .b       (lane_b[0]),
@@ -1106,9 +1104,7 @@ module solve_engine (
         .product (lane_product[0])
     );
 
-    solve_mult #(
-        .SHIFT (1'b0)
-    ) u_lprime1 (
+    solve_mult u_lprime1 (
         .clk     (clk),
         .a       (lane_a[1]),
         .b       (lane_b[1]),

@@ -2,9 +2,7 @@
 // already Booth-recoded, and the product follows in three more stages, the
 // last of which shifts it left by shift and drops twelve bits: the result is
 // floor(a * b * 2^(shift - 12)) modulo 2^64, four cycles after the inputs.
-module solve_mult #(
-    parameter bit SHIFT = 1'b1
-) (
+module solve_mult (
     input  logic               clk,
     input  logic signed [23:0] a,
     input  logic signed [23:0] b,
@@ -31,11 +29,9 @@ module solve_mult #(
     logic [11:0] double_q;
     logic [5:0]  shift_in_q;
     logic [63:0] shifted;
-    logic [16:0] low_q;
-    logic [16:0] middle_q [2];
-    logic [15:0] high_q [2];
+    logic [24:0] low_q;
+    logic [23:0] high_q [2];
     logic [47:0] full;
-    logic        middle_carry;
     logic [5:0]  shift_q [2];
 
     // Radix-4 Booth recoding of b, registered with a. A negative multiple is
@@ -58,7 +54,7 @@ module solve_mult #(
         negative_q <= negative;
         single_q <= single;
         double_q <= double;
-        shift_in_q <= SHIFT ? shift : '0;
+        shift_in_q <= shift;
     end
 
     always_comb begin
@@ -101,29 +97,18 @@ module solve_mult #(
         {carry_next, sum_next} = compress(level4[0], level4[1], level4[2]);
     end
 
-    // The 48-bit sum is split in three: each part is added with and without a
-    // carry in one stage, and the next stage picks them by the carries
-    // beside the shift, so that no adder is longer than 16 bits.
-    assign middle_carry = low_q[16] ? middle_q[1][16] : middle_q[0][16];
-    assign full = {middle_carry ? high_q[1] : high_q[0],
-                   low_q[16] ? middle_q[1][15:0] : middle_q[0][15:0],
-                   low_q[15:0]};
-    // Without SHIFT the product is only floored by twelve bits
-    if (SHIFT) begin : with_shift
-        assign shifted = 64'((76'(signed'(full)) << shift_q[1]) >> 12);
-    end else begin : without_shift
-        assign shifted = 64'(signed'(full) >>> 12);
-    end
+    // The 48-bit sum is split: the halves are added in one stage and the upper
+    // one is chosen by the lower carry in the next, beside the shift.
+    assign full = {low_q[24] ? high_q[1] : high_q[0], low_q[23:0]};
+    assign shifted = 64'((76'(signed'(full)) << shift_q[1]) >> 12);
 
     always_ff @(posedge clk) begin
         sum_q <= sum_next;
         carry_q <= carry_next;
         shift_q[0] <= shift_in_q;
-        low_q <= 17'(sum_q[15:0]) + 17'(carry_q[15:0]);
-        middle_q[0] <= 17'(sum_q[31:16]) + 17'(carry_q[31:16]);
-        middle_q[1] <= 17'(sum_q[31:16]) + 17'(carry_q[31:16]) + 17'd1;
-        high_q[0] <= sum_q[47:32] + carry_q[47:32];
-        high_q[1] <= sum_q[47:32] + carry_q[47:32] + 16'd1;
+        low_q <= 25'(sum_q[23:0]) + 25'(carry_q[23:0]);
+        high_q[0] <= sum_q[47:24] + carry_q[47:24];
+        high_q[1] <= 24'(({sum_q[47:24], 1'b1} + {carry_q[47:24], 1'b1}) >> 1);
         shift_q[1] <= shift_q[0];
         product <= shifted;
     end

@@ -55,5 +55,15 @@ global route was run.
      - not routed
      - 502.96 x 246.24 um die, 62.3%, 94,126 cells
 
+   * - Engine multiplier split into three registered adder parts (reverted)
+     - ``153cdb2``
+     - placement
+     - -18.2 / -181.5 / +1,528.5
+     - -0.386 (8 endpoints, core and dsp together)
+     - -6.7
+     - not run
+     - not routed
+     - 502.96 x 246.24 um die, 62.3%, 93,415 cells
+
 Records: First synthesis and the engine count, Operand width of the solve
 engine, and Placement of the trial netlist.

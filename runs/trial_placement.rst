@@ -68,3 +68,13 @@ bus's first stage, before any hold repair. The flow repairs hold after the
 clock tree, which this trial does not build. No global route was run on the
 one-engine placement, so its congestion is not known yet; the three-engine
 trial had an overflow of 50 after its bus fences were set.
+
+A later change to the engine's multiplier (its final adder cut into three
+registered parts, ``153cdb2``) synthesized to 711 fewer cells but placed
+worse: ``clk_core`` missed by 18.2 ps in the engine's scaling logic, and a
+bus path missed ``clk_dsp`` by 181.5 ps through a weak HB1xp67 buffer that
+the placement repair put on the 240 um wire between the two bus stages
+(371 ps in that one cell), although the flow bars that cell. We reverted the
+engine change, so the figures above stand. The bus column needs a wire plan
+of its own (sized repeaters, or the stage fences nearer the middle) before
+the clock tree, because its slack depends on what repair does there.

@@ -65,11 +65,26 @@ modes = ["func"]
 input_ns = [0.0, 2.0]
 output_ns = [0.0, 2.0]
 
-# Throughput: one engine's longest candidate, and a 48-entry list on three engines
+# Throughput: an engine finishes a candidate in at most 1,024 core cycles.
+# Trial synthesis set the engine count to one, so a 48-entry list is bounded
+# by 48 candidates of 1,024 cycles and the list's fill.
 [[goal]]
 figure = "bench_candidate_cycles"
 max = 1024
 
 [[goal]]
 figure = "bench_list_cycles"
-max = 16400
+max = 49200
+
+# Outline: about twice as wide as tall, from 62% starting utilization of the
+# trial netlist (502.96 x 246.24 um die), with room for the last RTL changes
+# before the outline is frozen
+[[goal]]
+figure = "die_area_um2"
+max = 126500
+
+[[goal]]
+figure = "aspect_ratio"
+value = "width_um / height_um"
+min = 1.9
+max = 2.1

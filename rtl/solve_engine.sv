@@ -1057,7 +1057,15 @@ module solve_engine (
         if (recip_start) begin
             pivot_col <= stage[7].col;
         end
-        if (recip_done) begin
+        // The exponents are cleared in reset, because a pipeline bubble
+        // reads the next pivot's exponent before the pivot is known. Its
+        // operand is zero, so the sum is right for any value, but a four-state
+        // simulation would carry the unknown shift into the MMSE.
+        if (rst) begin
+            for (int entry = 1; entry < 25; entry++) begin
+                pivot_exponent[entry] <= '0;
+            end
+        end else if (recip_done) begin
             pivot_code[pivot_col] <= recip_code;
             pivot_exponent[pivot_col] <= recip_exponent;
         end

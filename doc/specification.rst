@@ -25,56 +25,67 @@ Data flow
      - Clock
      - Memories
      - Cell budget
+     - Synthesized
    * - ``rx_data_pipe``
      - 1
      - dsp
      -
      - 2,600
+     - 5,120
    * - ``capture_fifo``
      - 8
      - dsp to core
      - flops
      - 4,800 (600 each)
+     - 11,938 (1,492 each)
    * - ``lane_averager``
      - 8
      - core
      - 2 x ``sram_2048x39`` each
      - 9,600 (1,200 each)
+     - 11,421 (1,427 each)
    * - ``correlator``
      - 1
      - core
      -
      - 12,000
+     - 15,121
    * - ``candidate_generator``
      - 1
      - core
      - 1 x ``sram_2048x39``
      - 1,200
+     - 1,142
    * - ``solve_engine``
      - ``NUM_ENGINES``
      - core
      - 4 x ``sram_128x64`` each
      - 15,000 each
+     - 43,053 each
    * - ``best_tracker``
      - 1
      - core
      -
      - 1,200
+     - 989
    * - ``preset_handshake``
      - 8
      - core and dsp
      -
      - 1,600 (200 each)
+     - 2,144 (268 each)
    * - ``training_sequencer``
      - 1
      - core
      -
      - 1,500
+     - 380
    * - ``reg_block``
      - 1
      - reg and core
      -
      - 3,500
+     - 2,643
 
 The units other than the engines add up to 38,000 cells and three engines to
 45,000. The first synthesis is compared with this table unit by unit, and
@@ -84,8 +95,11 @@ nearest 83,000.
 The first synthesis gave 51,000 cells for the units other than the engines
 and 41,159 for each engine, whose 24-bit multipliers (see Precision) and the
 kit's inverting flops put it far over its budget. ``NUM_ENGINES`` is therefore
-1, about 92,000 cells in all. The run record First synthesis and the engine
-count gives the figures by unit.
+1, and the planned size is corrected to about 94,000 cells with one engine.
+The Synthesized column gives the netlist of the one-engine design (94,126
+standard cells and 21 SRAMs, of which 145 cells sit at the top level and 18
+in the reset synchronizers and regional gates). The run record First
+synthesis and the engine count gives the figures of the first synthesis.
 
 Averaging
 ---------

@@ -23,7 +23,12 @@ UNIT_MODULES := rx_data_pipe capture_fifo lane_averager correlator candidate_gen
 RESET_PORTS := rst_core_n rst_dsp_n rst_reg_n
 SDC_FUNC := constraints/func.sdc
 CONSTRAINTS := $(sort $(wildcard constraints/*.sdc constraints/*.tcl))
-FLOW_FILES := $(sort $(wildcard flow/*.mk flow/*.tcl))
+FLOW_CONFIG := flow/config.mk
+FLOORPLAN_FILES := $(FLOW_CONFIG) $(addprefix flow/,outline.tcl post_floorplan.tcl scan_swap.tcl floorplan.tcl taps.tcl pdn.tcl)
+PLACE_FILES := $(FLOW_CONFIG) $(addprefix flow/,scan_stitch.tcl bus_buffers.tcl place_repair.tcl)
+CTS_FILES := $(FLOW_CONFIG) $(addprefix flow/,clock_trunk.tcl clock_leaves.tcl cts_repair.tcl)
+ROUTE_FILES := $(FLOW_CONFIG) $(wildcard flow/route*.tcl)
+FINISH_FILES := $(FLOW_CONFIG) flow/layer_rc.tcl
 
 # Kit views
 # The Vt order matches the flow's, whose first flavour gives the flops and
@@ -86,23 +91,39 @@ FLOW := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 # named as up to date, which would redo every stage.
 FLOW_AFTER_SYNTH := $(FLOW) -o $(RESULTS)/1_2_yosys.v -o $(RESULTS)/1_2_yosys.sdc
 
-.PHONY: synth floorplan place route early check-floorplan check-floorplan-case picture equiv bench model unit ci clean
+# Own checks on netlists and layouts
+include mk/netsim.mk
+
+.PHONY: synth floorplan place cts grt route finish early check-floorplan check-floorplan-case picture equiv bench model unit ci clean
 
 synth:
 	$(call when_changed,synth,$(wildcard design.json) $(RTL_FILES) $(CONSTRAINTS) tools/synth.tcl, \
 		rm -rf $(SYNTH_DIR) && mkdir -p $(SYNTH_DIR) && $(call synthesize,$(SYNTH_DIR)))
 
 floorplan: synth
-	$(call when_changed,floorplan,$(STAMPS)/synth $(CONSTRAINTS) $(FLOW_FILES), \
+	$(call when_changed,floorplan,$(STAMPS)/synth $(CONSTRAINTS) $(FLOORPLAN_FILES), \
 		$(FLOW) clean_synth clean_floorplan && $(FLOW) floorplan)
 
 place: floorplan
-	$(call when_changed,place,$(STAMPS)/floorplan $(CONSTRAINTS) $(FLOW_FILES), \
+	$(call when_changed,place,$(STAMPS)/floorplan $(CONSTRAINTS) $(PLACE_FILES), \
 		$(FLOW_AFTER_SYNTH) clean_place && $(FLOW_AFTER_SYNTH) place)
 
-route: place
-	$(call when_changed,route,$(STAMPS)/place $(CONSTRAINTS) $(FLOW_FILES), \
-		$(FLOW_AFTER_SYNTH) clean_cts clean_route clean_finish && $(FLOW_AFTER_SYNTH) finish)
+# Each later stage starts from the database of the one before.
+cts: place
+	$(call when_changed,cts,$(STAMPS)/place $(CONSTRAINTS) $(CTS_FILES), \
+		$(FLOW_AFTER_SYNTH) clean_cts && $(FLOW_AFTER_SYNTH) cts)
+
+grt: cts
+	$(call when_changed,grt,$(STAMPS)/cts $(CONSTRAINTS) $(ROUTE_FILES), \
+		$(FLOW_AFTER_SYNTH) clean_route && $(FLOW_AFTER_SYNTH) grt)
+
+route: grt
+	$(call when_changed,route,$(STAMPS)/grt, \
+		rm -f $(RESULTS)/5_2_* $(RESULTS)/5_3_* $(RESULTS)/5_route.* && $(FLOW_AFTER_SYNTH) route)
+
+finish: route
+	$(call when_changed,finish,$(STAMPS)/route $(FINISH_FILES), \
+		$(FLOW_AFTER_SYNTH) clean_finish && $(FLOW_AFTER_SYNTH) finish)
 
 $(PLACED_DEF): place
 	$(call when_changed,placed_def,$(STAMPS)/place, \

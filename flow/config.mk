@@ -67,9 +67,16 @@ export POST_DETAIL_PLACE_TCL   = $(FLOW_DIR)/place_repair.tcl
 export TNS_END_PERCENT         = 100
 
 # Clock tree
-# Repair after the tree waits until the SDC is read again with the tree
-# built, so that the port delays follow the tree. The hold margin is in ps,
-# the unit of the kit's Liberty.
+# The core trunk and its taps are built by our own hook, and the tree
+# builder makes the leaf trees below the taps and the lane and register
+# clocks' trees. Repair after the tree waits until the SDC is read again
+# with the tree built, so that the port delays follow the tree. Skew and
+# the hold margin are in ps, the unit of the kit's Liberty.
+export PRE_CTS_TCL            = $(FLOW_DIR)/clock_trunk.tcl
+export CTS_MAX_SKEW           = 50
+export CTS_MAX_SLEW           = 60
+export CTS_BUF_LIST           = BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL
+export CTS_NDR                = root_only
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(FLOW_DIR)/cts_repair.tcl
 export HOLD_SLACK_MARGIN      = 10

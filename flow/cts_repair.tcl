@@ -1,4 +1,6 @@
 # Timing repair once the tree is built
+source [file join [file dirname [info script]] clock_leaves.tcl]
+
 # The SDC is read again with the tree marked as built, so that the clocks
 # propagate and the port budgets count from the mean arrival at the registers.
 set ::clock_tree_built 1

@@ -1,6 +1,11 @@
 # Die and core outline from the lane row's width and the netlist's area
 
 set block [ord::get_db_block]
+
+# The flow's repair in this stage runs before it bars any cell, so the list
+# is applied here.
+set_dont_use $::env(DONT_USE_CELLS)
+
 set lane_master [[ord::get_db] findMaster fakeram7_2048x39]
 set site_width 0.054
 

@@ -1,4 +1,7 @@
 # Setup repair with ideal clocks, before the tree
+# The flow's detailed placement step bars no cells of its own, so the list is
+# applied again before this repair.
+set_dont_use $::env(DONT_USE_CELLS)
 estimate_parasitics -placement
 repair_timing_helper -setup
 source [file join [file dirname [info script]] bus_buffers.tcl]

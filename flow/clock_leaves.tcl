@@ -1,0 +1,169 @@
+# SRAM clock pins on their leaf trees, and the core taps balanced to one latency
+
+set block [ord::get_db_block]
+
+proc clock_cell {inst} {
+    return [regexp {^(BUF|INV|CKINV|HB)} [[$inst getMaster] getName]]
+}
+
+# Nets of a tap's tree below its root, and the register and SRAM clock pins
+# at its leaves
+proc tree_nets {net} {
+    set nets [list $net]
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[$iterm getIoType] eq "INPUT" && [clock_cell $inst]} {
+            foreach output [$inst getITerms] {
+                if {[$output getIoType] eq "OUTPUT" && [$output getNet] ne "NULL"} {
+                    lappend nets {*}[tree_nets [$output getNet]]
+                }
+            }
+        }
+    }
+    return $nets
+}
+
+proc tree_sinks {net} {
+    set sinks {}
+    foreach tree_net [tree_nets $net] {
+        foreach iterm [$tree_net getITerms] {
+            set inst [$iterm getInst]
+            if {[$iterm getIoType] eq "INPUT" && ![clock_cell $inst]} {
+                lappend sinks "[$inst getName]/[[$iterm getMTerm] getName]"
+            }
+        }
+    }
+    return $sinks
+}
+
+proc centre {box} {
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# SRAM clock pins
+# Each pin joins the leaf net of its region's tree whose driver is nearest.
+foreach entry $::sram_clock_pins {
+    lassign $entry name mterm net_name
+    set iterm [[$block findInst $name] findITerm [$mterm getName]]
+    lassign [centre [$iterm getBBox]] px py
+    set best ""
+    set best_distance 0
+    foreach net [tree_nets [$block findNet $net_name]] {
+        set has_register 0
+        set driver ""
+        foreach load [$net getITerms] {
+            if {[$load getIoType] eq "OUTPUT"} {
+                set driver [$load getInst]
+            } elseif {![clock_cell [$load getInst]]} {
+                set has_register 1
+            }
+        }
+        if {!$has_register || $driver eq ""} {
+            continue
+        }
+        lassign [centre [$driver getBBox]] dx dy
+        set distance [expr {abs($dx - $px) + abs($dy - $py)}]
+        if {$best eq "" || $distance < $best_distance} {
+            set best $net
+            set best_distance $distance
+        }
+    }
+    if {$best eq ""} {
+        utl::error FLW 963 "No leaf net for the clock pin of $name under $net_name."
+    }
+    $iterm connect $best
+}
+utl::info FLW 964 "SRAM clock pins hung on leaf nets: [llength $::sram_clock_pins]."
+
+# Balance
+# Each tap's tree gets delay cells at its root until its mean latency is
+# within a few ps of the latest tap's. The latency is read at SS with the
+# placement's wire estimate, as repair reads it.
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC_FILE)
+set delay_master BUFx4_ASAP7_75t_L
+set tolerance 6.0
+set pending [dict create]
+set tap_sinks [dict create]
+foreach net_name $::core_tap_net_names {
+    dict set tap_sinks $net_name [tree_sinks [$block findNet $net_name]]
+}
+
+proc mean_latencies {tap_sinks} {
+    set result [dict create]
+    dict for {net_name sinks} $tap_sinks {
+        set sum 0.0
+        set count 0
+        foreach name $sinks {
+            set pin [get_pins -quiet $name]
+            if {$pin eq ""} {
+                continue
+            }
+            set arrival [get_property $pin arrival_max_rise]
+            if {$arrival ne "" && $arrival ne "INF"} {
+                set sum [expr {$sum + $arrival}]
+                incr count
+            }
+        }
+        if {$count > 0} {
+            dict set result $net_name [expr {$sum / $count}]
+        }
+    }
+    return $result
+}
+
+# The target is the latest tap's mean at the start, and each round adds the
+# cells that the measured delay of one cell says are still missing, so the
+# taps approach the target from below.
+set added 0
+set cell_delay 26.0
+set target ""
+for {set round 0} {$round < 4} {incr round} {
+    estimate_parasitics -placement
+    set latencies [mean_latencies $tap_sinks]
+    if {$target eq ""} {
+        set target 0.0
+        dict for {net_name latency} $latencies {
+            set target [expr {max($target, $latency)}]
+        }
+    }
+    set changed 0
+    dict for {net_name latency} $latencies {
+        set deficit [expr {$target - $latency}]
+        utl::info FLW 965 [format "Round %d: tap %s mean latency %.1f ps, %.1f ps short of %.1f ps." \
+                               $round $net_name $latency $deficit $target]
+        if {$deficit <= $tolerance} {
+            continue
+        }
+        set cells [expr {int(floor(($deficit + $tolerance / 2) / $cell_delay))}]
+        for {set index 0} {$index < $cells} {incr index} {
+            insert_buffer -net $net_name -buffer_cell $delay_master \
+                -buffer_name "clk_core_delay_$added" -net_name "clk_core_delay_net_$added"
+            incr added
+        }
+        if {$cells > 0} {
+            dict set pending $net_name [list $latency $cells]
+            set changed 1
+        }
+    }
+    if {!$changed} {
+        break
+    }
+
+    # Delay of one cell, from what the last round's cells gave
+    estimate_parasitics -placement
+    set latencies [mean_latencies $tap_sinks]
+    set gained 0.0
+    set count 0
+    dict for {net_name entry} $pending {
+        lassign $entry before cells
+        set gained [expr {$gained + ([dict get $latencies $net_name] - $before)}]
+        incr count $cells
+    }
+    set pending [dict create]
+    if {$count > 0 && $gained > 0} {
+        set cell_delay [expr {$gained / $count}]
+    }
+}
+utl::info FLW 966 "Delay cells added at the core taps: $added."
+detailed_placement

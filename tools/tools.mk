@@ -1,6 +1,7 @@
 # Commands and options of the synthesis, layout and equivalence tools
 
 TOOLS_DIR := $(patsubst %/,%,$(dir $(lastword $(MAKEFILE_LIST))))
+include $(TOOLS_DIR)/netsim.mk
 
 # Synthesis
 # gatesyn reads its inputs from the environment in tools/synth.tcl. The

@@ -166,4 +166,5 @@ for {set round 0} {$round < 4} {incr round} {
     }
 }
 utl::info FLW 966 "Delay cells added at the core taps: $added."
+global_connect
 detailed_placement

@@ -39,6 +39,8 @@ proc new_cell {master_name name x y} {
     return $inst
 }
 
+# A net never takes the name of a cell, which a Verilog netlist would not
+# allow.
 proc new_clock_net {name} {
     set net [odb::dbNet_create [ord::get_db_block] $name]
     $net setSigType CLOCK
@@ -138,7 +140,7 @@ foreach side {west east} {
     while {$x >= $core_x0 && $x <= $core_x1 - [microns 3.0]} {
         set buffer [new_cell $trunk_master "clk_core_trunk_${side}_$index" $x $trunk_y]
         [$buffer findITerm A] connect $input
-        set output [new_clock_net "clk_core_trunk_${side}_$index"]
+        set output [new_clock_net "clk_core_trunk_net_${side}_$index"]
         [$buffer findITerm Y] connect $output
         lappend ::trunk_buffers [list $x $buffer $output]
         set input $output
@@ -196,7 +198,7 @@ foreach tap $taps {
 
     set free [new_cell BUFx4_ASAP7_75t_SL "clk_core_free_$tap_index" $x $free_y]
     [$free findITerm A] connect $trunk_net
-    set free_net [new_clock_net "clk_core_free_$tap_index"]
+    set free_net [new_clock_net "clk_core_free_net_$tap_index"]
     [$free findITerm Y] connect $free_net
     lappend tap_points [list $x $gate_y $free_net $driver]
     incr tap_index
@@ -234,6 +236,7 @@ foreach point $tap_points {
     }
 }
 set ::core_tap_net_names [lmap net $::core_tap_nets {$net getName}]
+global_connect
 detailed_placement
 foreach entry $::trunk_buffers {
     [lindex $entry 1] setPlacementStatus FIRM

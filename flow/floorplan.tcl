@@ -59,11 +59,18 @@ set macro_pitch [expr {int(ceil(double($macro_width) / $site_width)) * $site_wid
 set macro_height [$lane_master getHeight]
 set column_width [to_dbu $::env(BUS_COLUMN_WIDTH)]
 set row_macros [expr {2 * [llength $lanes] + 1}]
-set channel_width [expr {($core_x1 - $core_x0 - $row_macros * $macro_pitch - $column_width) \
+
+# Neighbouring lanes' macros stand back to back, where their M4 edge shapes
+# came 28 nm apart and broke the spacing rule. Four sites between them clear
+# it.
+set macro_gap [expr {4 * $site_width}]
+set row_gaps [expr {[llength $lanes] - 2}]
+set channel_width [expr {($core_x1 - $core_x0 - $row_macros * $macro_pitch - $row_gaps * $macro_gap - $column_width) \
                          / ([llength $lanes] + 1) / $site_width * $site_width}]
 
 # The channels are whole sites wide, and the column takes what is left over.
-set column_width [expr {$core_x1 - $core_x0 - $row_macros * $macro_pitch - ([llength $lanes] + 1) * $channel_width}]
+set column_width [expr {$core_x1 - $core_x0 - $row_macros * $macro_pitch - $row_gaps * $macro_gap \
+                        - ([llength $lanes] + 1) * $channel_width}]
 
 set x $core_x0
 place_fixed $generator_macro $x $core_y0 MY
@@ -74,6 +81,8 @@ foreach lane $lanes {
         set column_x0 $x
         set x [expr {$x + $column_width}]
         set column_x1 $x
+    } elseif {$lane > 0} {
+        set x [expr {$x + $macro_gap}]
     }
     place_fixed [dict get $lane_banks $lane 0] $x $core_y0 MY
     set x [expr {$x + $macro_pitch}]

@@ -93,11 +93,12 @@ FLOW_AFTER_SYNTH := $(FLOW) -o $(RESULTS)/1_2_yosys.v -o $(RESULTS)/1_2_yosys.sd
 
 # Own checks on netlists and layouts
 include mk/netsim.mk
+include mk/check_layout.mk
 
 .PHONY: synth floorplan place cts grt route finish early check-floorplan check-floorplan-case picture equiv bench model unit ci clean
 
 synth:
-	$(call when_changed,synth,$(wildcard design.json) $(RTL_FILES) $(CONSTRAINTS) tools/synth.tcl, \
+	$(call when_changed,synth,$(RTL_FILES) $(CONSTRAINTS) tools/synth.tcl, \
 		rm -rf $(SYNTH_DIR) && mkdir -p $(SYNTH_DIR) && $(call synthesize,$(SYNTH_DIR)))
 
 floorplan: synth

@@ -3,6 +3,9 @@
 include = "signoff/sarez_lto.limits.toml"
 design = "design.json"
 
+[vars]
+layout = "build/flow/results/asap7/sarez_lto/base"
+
 # Modes
 [[mode]]
 name = "func"
@@ -88,11 +91,11 @@ model = ["sim/fakeram7_2048x39.sv"]
 name = "fakeram7_128x64"
 model = ["sim/fakeram7_128x64.sv"]
 
-# Layout from the flow
+# Layout from the flow, or from a copy of its results given by -D layout=
 [files]
 synth = "build/synthesis/sarez_lto.v"
-def = "build/flow/results/asap7/sarez_lto/base/6_final.def"
-gds = "build/flow/results/asap7/sarez_lto/base/6_final.gds"
+def = "$layout/6_final.def"
+gds = "$layout/6_final.gds"
 
 # Scan
 [[inserted]]

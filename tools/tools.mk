@@ -35,10 +35,13 @@ FLOW_TOOL_VARIABLES = OPENROAD_EXE=$(PNR_EXE)
 # Equivalence
 # eqcheck refuses paths through links and inputs in its working folder, so it
 # runs in the real folder $(1) with its inputs one level below. $(2) is the
-# netlist to prove. The reference has no scan outputs, and the netlist's copy
-# keeps them as inner wires. The clocks are asynchronous, so the pulse rule is
-# off and crossings are left to sign-off's own check.
-EQUIV_WALL_SECONDS ?= 1800
+# netlist to prove, or a layout database that is written out as one first.
+# The reference has no scan outputs, and the netlist's copy keeps them as
+# inner wires and loses its tap, fill and decap cells. The clocks are
+# asynchronous, so the pulse rule is off and crossings are left to sign-off's
+# own check.
+EQUIV_WALL_SECONDS ?= 600
+EQUIV_THREADS ?= 3
 comma := ,
 space := $(subst ,, )
 quoted_list = $(subst $(space),$(comma)$(space),$(strip $(patsubst %,'%',$(1))))
@@ -59,28 +62,35 @@ constants: {scan_en: 0}
 reset: {rst_core_n: 0, rst_dsp_n: 0, rst_reg_n: 0}
 reset_cycles: 8
 hints: ['in/stages']
-threads: 4
+threads: $(EQUIV_THREADS)
 budget_rss_gb: 12
 budget_wall_s: $(EQUIV_WALL_SECONDS)
 report_json: 'report.json'
 log_file: 'eqcheck.log'
 endef
 
-define inner_scan_outputs
-import re, sys
-text = open(sys.argv[1]).read()
-head, rest = text.split(");", 1)
-head = re.sub(r",\s*scan_out\b", "", head)
-rest = re.sub(r"\boutput(\s*\[\d+:\d+\])?\s+scan_out;", r"wire\1 scan_out;", rest, count=1)
-open(sys.argv[2], "w").write(head + ");" + rest)
-endef
-export inner_scan_outputs
-
 prove_equivalence = $(shell mkdir -p $(1))$(file >$(1)/job.yaml,$(equivalence_job)) \
-	rm -rf $(1)/in $(1)/report.json $(1)/eqcheck.log && mkdir -p $(1)/in && \
+	rm -rf $(1)/in $(1)/layout.v $(1)/report.json $(1)/eqcheck.log && mkdir -p $(1)/in && \
 	gatesyn ref --top $(TOP) $(foreach folder,$(RTL_INCLUDES),-I $(folder)) \
 		$(foreach lib,$(SLOW_LIBS) $(MACRO_LIBS),--lib $(lib)) --remove-port scan_out \
 		-o $(1)/in/reference.v $(RTL_FILES) && \
-	python3 -c "$$inner_scan_outputs" $(2) $(1)/in/netlist.v && \
+	$(if $(filter %.odb,$(2)),$(FLOW_AFTER_SYNTH) run NUM_CORES=$(EQUIV_THREADS) \
+		RUN_SCRIPT=$(abspath $(TOOLS_DIR)/equiv_netlist.tcl) RUN_LOG_NAME_STEM=netlist LOG_DIR=$(abspath $(1)) \
+		EQUIV_DATABASE=$(abspath $(2)) EQUIV_VERILOG=$(abspath $(1))/layout.v && ) \
+	python3 $(TOOLS_DIR)/equiv_netlist.py --top $(TOP) --inner scan_out $(foreach lef,$(CELL_LEFS),--lef $(lef)) \
+		$(if $(filter %.odb,$(2)),$(1)/layout.v,$(2)) $(1)/in/netlist.v && \
 	cp -r $(SYNTH_DIR)/stages $(1)/in/stages && \
 	cd $$(realpath $(1)) && eqcheck --config job.yaml
+
+# A case that the proof must reject ends in a difference at an output that
+# starts with $(2), not in no answer or a refused input.
+equivalence_refuted = python3 -c 'import json, sys; report = json.load(open(sys.argv[1])); \
+	differences = report["comparison"]["differences"]; \
+	print(report["verdict"], report["exit_code"], [difference["golden"] for difference in differences]); \
+	sys.exit(not (report["exit_code"] == 1 and differences and differences[0]["golden"].startswith(sys.argv[2])))' \
+	$(1)/report.json $(2)
+
+# The copy for the proof must refuse a tap cell that has a connection.
+refuse_connected_tap = ! python3 $(TOOLS_DIR)/equiv_netlist.py --top $(TOP) --inner scan_out \
+	$(foreach lef,$(CELL_LEFS),--lef $(lef)) $(1) $(2) 2> $(2).log && \
+	grep -q 'physical-only instance with a connection' $(2).log

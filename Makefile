@@ -94,8 +94,9 @@ FLOW_AFTER_SYNTH := $(FLOW) -o $(RESULTS)/1_2_yosys.v -o $(RESULTS)/1_2_yosys.sd
 # Own checks on netlists and layouts
 include mk/netsim.mk
 include mk/check_layout.mk
+include mk/reports.mk
 
-.PHONY: synth floorplan place cts grt route finish early check-floorplan check-floorplan-case picture equiv bench model unit ci clean
+.PHONY: synth floorplan place cts grt route finish signoff early check-floorplan check-floorplan-case picture equiv equiv-case bench model unit ci clean
 
 synth:
 	$(call when_changed,synth,$(RTL_FILES) $(CONSTRAINTS) tools/synth.tcl, \
@@ -149,14 +150,27 @@ picture: $(PLACED_DEF)
 	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) LAYOUT_DEF=$(PLACED_DEF) \
 		LAYOUT_PNG=$(abspath doc/layout.png) openroad -no_splash -exit scripts/layout_picture.tcl
 
-# Equivalence of a netlist with the RTL, by default the synthesized one
+# Equivalence of a netlist with the RTL, by default the synthesized one. A
+# layout database (such as $(RESULTS)/3_place.odb) is written out as a
+# netlist first.
 EQUIV_NETLIST ?= $(SYNTH_NETLIST)
+EQUIV_DIR ?= $(BUILD)/equiv
 
 equiv: synth
-	$(call prove_equivalence,$(BUILD)/equiv,$(EQUIV_NETLIST))
+	$(call prove_equivalence,$(EQUIV_DIR),$(EQUIV_NETLIST))
+
+# The proof must find a difference at the RX data output in a copy of the
+# synthesized netlist with one inverter of that pipe changed into a buffer.
+# A tap cell with a connection must stop the copy.
+equiv-case: synth
+	mkdir -p $(BUILD)/equiv_case
+	python3 tests/cases/equiv_changed_gate.py $(SYNTH_NETLIST) $(BUILD)/equiv_case/changed.v
+	! ( $(call prove_equivalence,$(BUILD)/equiv_case,$(BUILD)/equiv_case/changed.v) )
+	$(call equivalence_refuted,$(BUILD)/equiv_case,rx_data_out)
+	$(call refuse_connected_tap,tests/cases/equiv_connected_tap.v,$(BUILD)/equiv_case/tap.v)
 
 bench:
-	signoff run signoff/$(TOP).toml --only lock,design,bench,mutants --out $(BUILD)/signoff-bench
+	signoff run signoff/$(TOP).toml --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff-bench
 
 # Testbenches of the model and the units, in Verilator
 # A file list names its testbench, whose top module has the list's name.
@@ -175,7 +189,10 @@ model:
 unit:
 	$(foreach list,$(sort $(wildcard tests/unit/*.f)),$(call verilate_and_run,$(list)) &&) true
 
-# The flow stops at placement until the design first routes.
+# The routed layout is checked on the final database, whose netlist is then
+# proved equal to the RTL.
+FINAL_NETLIST := $(RESULTS)/6_final.v
+
 ci:
 	$(MAKE) bench
 	$(MAKE) model
@@ -185,6 +202,20 @@ ci:
 	$(MAKE) check-floorplan
 	$(MAKE) check-floorplan-case
 	$(MAKE) early
+	$(MAKE) finish
+	$(MAKE) check-layout
+	$(MAKE) check-layout-case
+	$(MAKE) equiv EQUIV_NETLIST=$(FINAL_NETLIST)
+	$(MAKE) equiv-case
+
+# The whole sign-off from a clean checkout, and the own checks on the same
+# layout
+signoff: finish
+	$(MAKE) fourstate NETLIST=$(FINAL_NETLIST)
+	$(MAKE) scan-shift NETLIST=$(FINAL_NETLIST)
+	$(MAKE) report-clocks
+	$(MAKE) report-design
+	signoff run signoff/$(TOP).toml
 
 clean:
 	rm -rf $(STAMPS) $(SYNTH_DIR) $(FLOW_WORK) $(BUILD)/sim $(BUILD)/signoff-bench

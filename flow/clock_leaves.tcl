@@ -41,7 +41,10 @@ proc centre {box} {
 }
 
 # SRAM clock pins
-# Each pin joins the leaf net of its region's tree whose driver is nearest.
+# Each pin gets a buffer of its own, a copy of the driver of its region's
+# leaf net nearest to it, fed from the same net as that driver. The pin's
+# 25 fF would otherwise double a leaf buffer's load and slow its flops.
+set sram_index 0
 foreach entry $::sram_clock_pins {
     lassign $entry name mterm net_name
     set iterm [[$block findInst $name] findITerm [$mterm getName]]
@@ -71,7 +74,25 @@ foreach entry $::sram_clock_pins {
     if {$best eq ""} {
         utl::error FLW 963 "No leaf net for the clock pin of $name under $net_name."
     }
-    $iterm connect $best
+    set leaf_driver ""
+    foreach load [$best getITerms] {
+        if {[$load getIoType] eq "OUTPUT"} {
+            set leaf_driver [$load getInst]
+        }
+    }
+    if {![clock_cell $leaf_driver]} {
+        $iterm connect $best
+        continue
+    }
+    set buffer [odb::dbInst_create $block [$leaf_driver getMaster] "clk_sram_$sram_index"]
+    $buffer setLocation [expr {int($px)}] [expr {int($py)}]
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect [[$leaf_driver findITerm A] getNet]
+    set sram_net [odb::dbNet_create $block "clk_sram_net_$sram_index"]
+    $sram_net setSigType CLOCK
+    [$buffer findITerm Y] connect $sram_net
+    $iterm connect $sram_net
+    incr sram_index
 }
 utl::info FLW 964 "SRAM clock pins hung on leaf nets: [llength $::sram_clock_pins]."
 

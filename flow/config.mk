@@ -55,9 +55,10 @@ export TAPCELL_TCL         = $(FLOW_DIR)/taps.tcl
 export PDN_TCL             = $(FLOW_DIR)/pdn.tcl
 
 # Placement
-# The ports abut the octal and the PCS, and the bus pins sit inside the bus
-# column's fences, where a port buffer could not be legalized.
-export DONT_BUFFER_PORTS       = 1
+# Every port gets a buffer, as the octal and the PCS expect a known load and
+# drive at the boundary. The bus ports' buffers join their stage's fence
+# before detailed placement.
+export DONT_BUFFER_PORTS       = 0
 export PLACE_DENSITY           = 0.62
 export GPL_TIMING_DRIVEN       = 1
 export GPL_ROUTABILITY_DRIVEN  = 1
@@ -74,9 +75,9 @@ export TNS_END_PERCENT         = 100
 # the hold margin are in ps, the unit of the kit's Liberty.
 export PRE_CTS_TCL            = $(FLOW_DIR)/clock_trunk.tcl
 export CTS_MAX_SKEW           = 50
-export CTS_MAX_SLEW           = 60
+export CTS_MAX_SLEW           = 45
 export CTS_BUF_LIST           = BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL
-export CTS_NDR                = root_only
+export CTS_NDR                = half
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(FLOW_DIR)/cts_repair.tcl
 export HOLD_SLACK_MARGIN      = 10

@@ -1,9 +1,10 @@
 // Matrix scale from the largest diagonal entry X0 = T[0] + S.
 // The bit length b of X0 gives e = ceil((b + 6) / 2) and the shifts that the
-// Toeplitz entries (36 - 2e) and the pulse entries (30 - e) take. The
-// diagonal entry Ad = shift(X0, 36 - 2e) is formed two bits a cycle, since it
-// is not needed until the factorization starts. X0 <= 0 marks the candidate
-// invalid.
+// Toeplitz entries (36 - 2e) and the pulse entries (30 - e) take. The bit
+// length is registered a cycle before the shifts, since finding the top bit
+// of 63 takes most of a cycle. The diagonal entry Ad = shift(X0, 36 - 2e) is
+// formed two bits a cycle, since it is not needed until the factorization
+// starts. X0 <= 0 marks the candidate invalid.
 module solve_scale (
     input  logic        clk,
     input  logic        rst,
@@ -20,7 +21,9 @@ module solve_scale (
 
     logic [63:0] diagonal_q;
     logic        measure_q;
+    logic        settle_q;
     logic [6:0]  length;
+    logic [6:0]  length_q;
     logic [5:0]  scale;
     logic signed [7:0] toeplitz_shift;
     logic        shift_left;
@@ -36,7 +39,7 @@ module solve_scale (
                 end
             end
         end
-        scale = 6'((length + 7'd7) >> 1);
+        scale = 6'((length_q + 7'd7) >> 1);
         toeplitz_shift = 8'sd36 - 8'(signed'({2'b00, scale})) * 8'sd2;
     end
 
@@ -45,14 +48,17 @@ module solve_scale (
             diagonal_q <= diagonal;
         end
         if (measure_q) begin
+            length_q <= length;
+        end
+        if (settle_q) begin
             toeplitz_up <= toeplitz_shift > 0 ? 5'(toeplitz_shift) : 5'd0;
             toeplitz_down_half <= toeplitz_shift < 0 ? 4'((-toeplitz_shift) >>> 1) : 4'd0;
             pulse_up <= 5'(6'd30 - scale);
             shift_left <= toeplitz_shift > 0;
-            nonpositive <= length == '0;
+            nonpositive <= length_q == '0;
             // A diagonal that is not positive makes the candidate invalid,
             // and any entry at or below zero then gives the same result.
-            diagonal_shifter <= length == '0 ? '0 : diagonal_q;
+            diagonal_shifter <= length_q == '0 ? '0 : diagonal_q;
         end else if (steps != '0) begin
             if (shift_left) begin
                 diagonal_shifter <= diagonal_shifter << 2;
@@ -65,15 +71,17 @@ module solve_scale (
     always_ff @(posedge clk) begin
         if (rst) begin
             measure_q <= 1'b0;
+            settle_q <= 1'b0;
             ready <= 1'b0;
             steps <= '0;
             diagonal_ready <= 1'b0;
         end else begin
             measure_q <= start;
+            settle_q <= measure_q;
             if (start) begin
                 ready <= 1'b0;
                 diagonal_ready <= 1'b0;
-            end else if (measure_q) begin
+            end else if (settle_q) begin
                 ready <= 1'b1;
                 steps <= 5'(toeplitz_shift < 0 ? (-toeplitz_shift) >>> 1 : toeplitz_shift >>> 1);
                 diagonal_ready <= toeplitz_shift == 0;

@@ -26,7 +26,7 @@ CONSTRAINTS := $(sort $(wildcard constraints/*.sdc constraints/*.tcl))
 FLOW_CONFIG := flow/config.mk
 FLOORPLAN_FILES := $(FLOW_CONFIG) $(addprefix flow/,outline.tcl post_floorplan.tcl scan_swap.tcl floorplan.tcl taps.tcl pdn.tcl)
 PLACE_FILES := $(FLOW_CONFIG) $(addprefix flow/,scan_stitch.tcl bus_buffers.tcl place_repair.tcl)
-CTS_FILES := $(FLOW_CONFIG) $(addprefix flow/,clock_trunk.tcl clock_leaves.tcl cts_repair.tcl)
+CTS_FILES := $(FLOW_CONFIG) $(addprefix flow/,clock_trunk.tcl clock_leaves.tcl bus_buffers.tcl cts_repair.tcl)
 ROUTE_FILES := $(FLOW_CONFIG) $(wildcard flow/route*.tcl)
 FINISH_FILES := $(FLOW_CONFIG) flow/layer_rc.tcl
 

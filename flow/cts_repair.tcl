@@ -7,5 +7,6 @@ set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC_FILE)
 estimate_parasitics -placement
 repair_timing_helper
+source [file join [file dirname [info script]] bus_buffers.tcl]
 detailed_placement
 check_placement -verbose

@@ -77,12 +77,14 @@
       "+test=lanes",
       "+test=bank",
       "+test=phase",
-      "+test=order",
+      "+test=order,scores",
       "+test=resets",
       "+test=reset_min",
-      "+test=registers",
-      "+test=no_ack",
-      "+test=overflow"
+      "+test=registers,no_ack",
+      "+test=overflow",
+      "+test=resets,reset_min +seed=2 +verilator+rand+reset+2 +verilator+seed+2",
+      "+test=resets,reset_min +seed=3 +verilator+rand+reset+2 +verilator+seed+3",
+      "+test=resets,reset_min +seed=4 +verilator+rand+reset+2 +verilator+seed+4"
     ]
   },
   "spec": "doc/specification.rst",

@@ -149,3 +149,24 @@ reason = "register access and its result, held stable while the request or compl
 scheme = "synchroniser"
 from = ["u_rst_core.rst_out", "u_rst_dsp.rst_out"]
 reason = "synchronized resets passed to the other side of a crossing, levels"
+
+# Coverage exclusions
+[[coverage.exclude]]
+module = "best_tracker"
+text = ["length <= list_length > MAX_LENGTH ? MAX_LENGTH : list_length;"]
+reason = "the register block already turns LIST_LENGTH values of 2,048 and above into 2,048, so the length that reaches the tracker is never above MAX_LENGTH"
+
+[[coverage.exclude]]
+module = "candidate_generator"
+text = ["length <= list_length > MAX_LENGTH ? MAX_LENGTH : list_length;"]
+reason = "the register block already turns LIST_LENGTH values of 2,048 and above into 2,048, so the length that reaches the generator is never above MAX_LENGTH"
+
+[[coverage.exclude]]
+module = "solve_engine"
+text = ["if (low_entry <= 5'd24) begin"]
+reason = "the W words of a column stop below its M word, at most word 12, so the lower entry of a W word is at most 24"
+
+[[coverage.exclude]]
+module = "solve_engine"
+text = ["if (low_entry < stage[7].col) begin"]
+reason = "in a column's first round the W words lie below its M word, so their lower entry is always below the column and only the upper entry can reach it"

@@ -33,6 +33,22 @@ package sarez_lto_reference_pkg;
       return score(mmse, invalid);
     endfunction
 
+    // The largest diagonal entry T[0] + S before scaling
+    static function longint diagonal(pulse_t h, autocorr_t r, logic [34:0] taps,
+                                     logic [15:0] noise_ratio, logic [5:0] cursor_delay);
+      solve_state_t state;
+      form(h, r, taps, noise_ratio, cursor_delay, state);
+      return state.toeplitz[0] + state.noise;
+    endfunction
+
+    // The scale e that formation gives the candidate's matrix
+    static function int matrix_scale(pulse_t h, autocorr_t r, logic [34:0] taps,
+                                     logic [15:0] noise_ratio, logic [5:0] cursor_delay);
+      solve_state_t state;
+      form(h, r, taps, noise_ratio, cursor_delay, state);
+      return state.scale;
+    endfunction
+
   endclass
 
 endpackage

@@ -63,35 +63,42 @@ module sarez_lto_tb;
     PRESET_DROP
   } preset_state_t;
 
-  // Ports
-  logic            clk_core = 0;
-  logic            clk_dsp = 0;
-  logic            clk_reg = 0;
-  logic            rst_core_n = 0;
-  logic            rst_dsp_n = 0;
-  logic            rst_reg_n = 0;
-  logic [1279:0]   rx_data_in = '0;
+  // Ports. The clocks keep their start values until their first rising edge, because a
+  // clock driven low at 0 ns would make a falling edge there from a random start.
+  logic            clk_core;
+  logic            clk_dsp;
+  logic            clk_reg;
+  logic            rst_core_n;
+  logic            rst_dsp_n;
+  logic            rst_reg_n;
+  logic [1279:0]   rx_data_in;
   logic [1279:0]   rx_data_out;
-  logic [7:0]      lane_sample_valid = '0;
-  logic [63:0]     lane_sample = '0;
-  logic [103:0]    lane_phase = '0;
+  logic [7:0]      lane_sample_valid;
+  logic [63:0]     lane_sample;
+  logic [103:0]    lane_phase;
   logic [7:0]      lane_preset_req;
   logic [279:0]    lane_preset_taps;
-  logic [7:0]      lane_preset_ack = '0;
-  logic            reg_req = 0;
-  logic            reg_write = 0;
-  logic [11:0]     reg_addr = '0;
-  logic [34:0]     reg_wdata = '0;
+  logic [7:0]      lane_preset_ack;
+  logic            reg_req;
+  logic            reg_write;
+  logic [11:0]     reg_addr;
+  logic [34:0]     reg_wdata;
+  logic            reg_ack;
+  logic [34:0]     reg_rdata;
+  logic            reg_error;
+  logic            scan_en;
+  logic [31:0]     scan_in;
+  logic [31:0]     scan_out;
+
+  // Levels that the bench steps set and the drivers below put on the pins
   logic            host_req = 0;
   logic            host_write = 0;
   logic [11:0]     host_addr = '0;
   logic [34:0]     host_wdata = '0;
-  logic            reg_ack;
-  logic [34:0]     reg_rdata;
-  logic            reg_error;
-  logic            scan_en = 0;
-  logic [31:0]     scan_in = '0;
-  logic [31:0]     scan_out;
+  logic            host_rst_core_n = 0;
+  logic            host_rst_dsp_n = 0;
+  logic            host_rst_reg_n = 0;
+  event            reset_change;
 
   sarez_lto dut (.*);
 
@@ -121,6 +128,7 @@ module sarez_lto_tb;
   int             stream_phase [LANES];
   int             stream_stride [LANES];
   bit             stream_junk [LANES];
+  int             impulse_phase [LANES];
   int             phase_override [LANES];
   capture_state_t capture_state [LANES];
   real            capture_after [LANES];
@@ -192,6 +200,7 @@ module sarez_lto_tb;
 
   // Register port host
   int host_hold = 0;
+  bit host_eager = 0;
 
   // The bench steps are static methods of a class because the simulator inlines every call of a
   // module task, which made the bench too large to compile.
@@ -290,7 +299,10 @@ module sarez_lto_tb;
       if (capture_state[l] != CAPTURE_RUN)
         return;
 
-      value = channel[l].sample(capture_key[l] + capture_period[l], current);
+      if (impulse_phase[l] >= 0)
+        value = current == impulse_phase[l] && capture_period[l] == 0 ? 1 : 0;
+      else
+        value = channel[l].sample(capture_key[l] + capture_period[l], current);
       sample = 8'(value);
       capture_sums[l][current] += value;
       capture_count[l]++;
@@ -464,7 +476,8 @@ module sarez_lto_tb;
     static task reg_access(input bit write, input logic [11:0] addr, input logic [34:0] data,
                               output logic [34:0] rdata, output bit error, output bit acked);
       int cycles = 0;
-      @(negedge clk_reg);
+      if (!host_eager)
+        @(negedge clk_reg);
       while (reg_ack === 1'b1 && rst_reg_n) begin
         @(negedge clk_reg);
         cycles++;
@@ -650,6 +663,22 @@ module sarez_lto_tb;
       return pack_taps(tap);
     endfunction
 
+    // A full-swing candidate whose energy (sum of squared taps) lies in a narrow band, so that
+    // its shape alone ranks it against the others
+    static function logic [34:0] banded_candidate();
+      logic [34:0] taps;
+      int          tap [5];
+      int          energy;
+      do begin
+        taps = random_candidate();
+        decode_taps(taps, tap);
+        energy = 0;
+        foreach (tap[j])
+          energy += tap[j] * tap[j];
+      end while (energy < 2100 || energy > 2250);
+      return taps;
+    endfunction
+
     static function void shuffle(ref logic [34:0] entries [$]);
       for (int i = entries.size() - 1; i > 0; i--) begin
         int j = random_range(0, i);
@@ -740,19 +769,19 @@ module sarez_lto_tb;
     endtask
 
     // Resets
+    static function void drive_resets(bit core_n, bit dsp_n, bit register_n);
+      host_rst_core_n = core_n;
+      host_rst_dsp_n = dsp_n;
+      host_rst_reg_n = register_n;
+      -> reset_change;
+    endfunction
+
     static task set_resets(bit core, bit dsp, bit register);
-      if (core)
-        rst_core_n = 0;
-      if (dsp)
-        rst_dsp_n = 0;
-      if (register)
-        rst_reg_n = 0;
+      drive_resets(host_rst_core_n && !core, host_rst_dsp_n && !dsp, host_rst_reg_n && !register);
     endtask
 
     static task release_resets();
-      rst_core_n = 1;
-      rst_dsp_n = 1;
-      rst_reg_n = 1;
+      drive_resets(1, 1, 1);
     endtask
 
     static function void core_reset_effects();
@@ -1025,7 +1054,7 @@ module sarez_lto_tb;
       shadow_reset();
       foreach (list_known[i])
         list_known[i] = 0;
-      #40.0;
+      #(RESET_NS);
       release_resets();
       judge_dsp = 1;
       judge_reg = 1;
@@ -1072,7 +1101,7 @@ module sarez_lto_tb;
                        what, acked, error));
       if ($realtime - start < RESET_NS + 8.0)
         #(RESET_NS + 8.0 - ($realtime - start));
-      rst_core_n = 1;
+      drive_resets(1, host_rst_dsp_n, host_rst_reg_n);
       core_reset_effects();
       first_access_after_core_reset(what);
     endtask
@@ -1119,13 +1148,38 @@ module sarez_lto_tb;
       clear_errors("workload");
     endtask
 
-    // 2: every lane, two periods, and a candidate that cannot be factored
+    // The phase of a lane's one nonzero sample for which the floor in r takes T[0] + S of the
+    // candidate below zero. Such phases are common from phase 900 on, so the search starts
+    // there to keep the model's work short.
+    static function int negative_impulse_phase(logic [34:0] taps, logic [15:0] noise_ratio,
+                                               logic [5:0] cursor_delay);
+      sums_t     sums;
+      pulse_t    h;
+      autocorr_t r;
+      foreach (sums[p])
+        sums[p] = 0;
+      for (int phase = 900; phase < 1300; phase++) begin
+        sums[phase] = 1;
+        lane_reference::pulse_of_sums(sums, h, r);
+        if (lane_reference::diagonal(h, r, taps, noise_ratio, cursor_delay) < 0)
+          return phase;
+        sums[phase] = 0;
+      end
+      fail("no phase of a single sample takes T[0] + S below zero");
+      return 0;
+    endfunction
+
+    // 2: every lane, two periods, a candidate that cannot be factored, and a lane whose sums
+    // hold a single nonzero sample, on which a candidate's T[0] + S is negative
     static task run_lanes_all();
       logic [34:0] entries [$];
       random_list(3, entries);
       entries[1] = '0;
+      entries.push_back(pack_taps('{2, 2, 2, 2, 2}));
       write_list(entries);
-      configure(8'hFF, 2, 160, 3, 0, 20);
+      configure(8'hFF, 2, 160, 4, 0, 20);
+      impulse_phase[3] = negative_impulse_phase(entries[3], 16'h0, 6'd20);
+      note($sformatf("lane 3 sends a single nonzero sample, at phase %0d", impulse_phase[3]));
       for (int l = 0; l < LANES; l++)
         lane_stream(l, 1);
       run_lane_order = 1;
@@ -1136,6 +1190,7 @@ module sarez_lto_tb;
       for (int l = 1; l < LANES; l++)
         if (preset_rise_time[l] <= preset_rise_time[l - 1])
           fail($sformatf("lane %0d preset request came before lane %0d", l, l - 1));
+      impulse_phase[3] = -1;
       clear_errors("eight lanes");
     endtask
 
@@ -1355,7 +1410,7 @@ module sarez_lto_tb;
       end
       host_req = 0;
       @(negedge clk_reg);
-      rst_reg_n = 1;
+      drive_resets(host_rst_core_n, host_rst_dsp_n, 1);
 
       // The write may or may not have reached the core, but only once and never the held one
       read_reg(ADDR_PERIODS, rdata);
@@ -1561,6 +1616,16 @@ module sarez_lto_tb;
       foreach (indices[i])
         read_reg_expect(ADDR_LIST + 12'(indices[i]), list_shadow[indices[i]], "LIST");
 
+      // Back-to-back accesses, each raised at the first falling edge after reg_ack has fallen
+      host_eager = 1;
+      for (int i = 0; i < 4; i++) begin
+        write_reg(ADDR_LIST + 12'(100 + i), {3'(next_random()), 32'(next_random())});
+        read_reg_expect(ADDR_LIST + 12'(100 + i), list_shadow[100 + i], "LIST back to back");
+        write_reg(ADDR_NOISE_RATIO, 35'(next_random()));
+        read_reg_expect(ADDR_NOISE_RATIO, shadow[ADDR_NOISE_RATIO], "back to back");
+      end
+      host_eager = 0;
+
       // An empty list: averaged and correlated, nothing scored
       configure(8'h80, 1, 160, 0, 'h148, 24);
       lane_stream(7, 1);
@@ -1728,7 +1793,160 @@ module sarez_lto_tb;
       clear_errors("overflow");
     endtask
 
+    // Channels of the scoring run. Every lane has a shape of its own, so that lanes prefer
+    // different candidates. Lane 4 has a long, flat pulse, whose autocorrelation takes the
+    // matrix scale to the top of its range, and lane 0 is faint. Lane 1 has no noise and a pulse
+    // whose taps add up to zero, as behind AC coupling. Its h is then exactly zero outside the
+    // pulse, so the matrix is banded and its factor holds exact zeros.
+    static function void make_scoring_channel(int l);
+      real shape [];
+      shape = new[17];
+      foreach (shape[j])
+        shape[j] = 0.0;
+      case (l)
+        0: begin
+          shape[10] = 0.2;
+          shape[11] = 0.08;
+        end
+        1: begin
+          shape[9] = -3.0;
+          shape[10] = 12.0;
+          shape[11] = -6.0;
+          shape[12] = -3.0;
+        end
+        2: begin
+          shape[10] = 10.0;
+          shape[11] = 8.0;
+          shape[12] = 2.0;
+        end
+        3: begin
+          shape[10] = 9.0;
+          shape[11] = 6.0;
+          shape[12] = 4.5;
+          shape[13] = 3.4;
+          shape[14] = 2.5;
+          shape[15] = 1.9;
+          shape[16] = 1.4;
+        end
+        4: begin
+          for (int j = 4; j < 17; j++)
+            shape[j] = 2.9;
+        end
+        5: begin
+          shape[10] = 12.0;
+          shape[11] = 2.0;
+          shape[14] = -3.0;
+        end
+        6: begin
+          shape[10] = 12.0;
+          shape[11] = -3.0;
+          shape[12] = 1.0;
+        end
+        default: begin
+          shape[8] = 1.5;
+          shape[9] = -3.0;
+          shape[10] = 11.0;
+          shape[11] = 4.0;
+        end
+      endcase
+      channel[l] = new(shape, l == 1 ? 0.0 : 1.0, 64'(seed) * 64'd16 + 64'(l) + 64'd8);
+    endfunction
+
+    // A list of candidates, each the strict best of the pool on at least one of the lanes,
+    // predicted from the sums that the lanes' next captures will give
+    static function void winning_list(int pool_size, logic [15:0] noise_ratio, logic [5:0] cursor_delay,
+                                      ref logic [34:0] entries [$]);
+      pulse_t      h;
+      autocorr_t   r;
+      logic [34:0] pool [$];
+      logic [31:0] cost [$];
+      int          winners [$];
+      for (int i = 0; i < pool_size; i++)
+        pool.push_back(banded_candidate());
+      for (int l = 0; l < LANES; l++) begin
+        int first = -1;
+        int second = -1;
+        lane_reference::pulse_of_channel(channel[l], capture_next_key[l], 1, h, r);
+        cost.delete();
+        foreach (pool[i]) begin
+          cost.push_back(lane_reference::cost(h, r, pool[i], noise_ratio, cursor_delay));
+          if (first < 0 || cost[i] < cost[first]) begin
+            second = first;
+            first = i;
+          end else if (second < 0 || cost[i] < cost[second]) begin
+            second = i;
+          end
+        end
+        note($sformatf("lane %0d prefers pool entry %0d (MMSE %h, next %h, scale %0d)", l, first,
+                       cost[first], cost[second],
+                       lane_reference::matrix_scale(h, r, pool[first], noise_ratio, cursor_delay)));
+        if (cost[first] < cost[second] && cost[first] != MMSE_INVALID) begin
+          bit known = 0;
+          foreach (winners[w])
+            if (winners[w] == first)
+              known = 1;
+          if (!known)
+            winners.push_back(first);
+        end
+      end
+      if (winners.size() < 2)
+        fail($sformatf("only %0d candidates are a lane's strict best", winners.size()));
+      entries.delete();
+      foreach (winners[w])
+        entries.push_back(pool[winners[w]]);
+      shuffle(entries);
+    endfunction
+
+    // Every list index must have been some lane's best, so that its MMSE was compared
+    static function void check_every_index_won(string what);
+      for (int i = 0; i < run_length; i++) begin
+        bit won = 0;
+        for (int l = 0; l < LANES; l++)
+          if (run_lanes[l] && exp_ready[l] && exp_best[l] == i)
+            won = 1;
+        if (!won)
+          fail($sformatf("%s: candidate %0d won on no lane, so its MMSE went unchecked", what, i));
+      end
+    endfunction
+
+    // 11: lists in which every candidate is the best on some lane, so that the MMSE of each
+    // is compared with the model
+    static task run_scores();
+      logic [34:0] entries [$];
+
+      for (int l = 0; l < LANES; l++) begin
+        make_scoring_channel(l);
+        stream_junk[l] = 0;
+        lane_stream(l, 1);
+      end
+
+      winning_list(48, 16'h0148, 6'd24, entries);
+      configure(8'hFF, 1, 160, entries.size(), 'h0148, 24);
+      write_list(entries);
+      full_run(8'hFF, "scores");
+      check_every_index_won("scores");
+      clear_errors("scores");
+
+      // High noise and an early cursor
+      winning_list(32, 16'hC000, 6'd14, entries);
+      configure(8'hFF, 1, 160, entries.size(), 'hC000, 14);
+      write_list(entries);
+      full_run(8'hFF, "scores at high noise");
+      check_every_index_won("scores at high noise");
+      clear_errors("scores at high noise");
+    endtask
+
   endclass
+
+  // The design's own assertions judge nothing until the first reset has
+  // reached every register, because from a random start the regional gates
+  // and their retiming flops hold any value until then. The synchronized
+  // resets are asserted well within half the minimum reset length.
+  initial begin
+    $assertoff;
+    #(RESET_NS / 2.0);
+    $asserton;
+  end
 
   // Clocks
   initial begin
@@ -1773,6 +1991,32 @@ module sarez_lto_tb;
     end
   end
 
+  // Resets, as the bench steps set them
+  initial begin
+    rst_core_n = 0;
+    rst_dsp_n = 0;
+    rst_reg_n = 0;
+    forever begin
+      @(reset_change);
+      rst_core_n = host_rst_core_n;
+      rst_dsp_n = host_rst_dsp_n;
+      rst_reg_n = host_rst_reg_n;
+    end
+  end
+
+  // Scan stays off
+  initial begin
+    scan_en = 0;
+    scan_in = '0;
+  end
+
+  // The outputs before any reset has acted, which show the start state
+  initial begin
+    #0.02;
+    bench::note($sformatf("start state: %0d of 280 preset tap bits, %0d of 1280 bus bits and %0d of 35 read data bits are 1",
+                          $countones(lane_preset_taps), $countones(rx_data_out), $countones(reg_rdata)));
+  end
+
   // Register port reset age
   always @(negedge clk_reg) begin
     if (!rst_reg_n)
@@ -1809,6 +2053,7 @@ module sarez_lto_tb;
       stream_phase[l] = 0;
       stream_stride[l] = 160;
       stream_junk[l] = 0;
+      impulse_phase[l] = -1;
       phase_override[l] = -1;
       capture_state[l] = CAPTURE_OFF;
       capture_after[l] = 0.0;
@@ -1917,7 +2162,18 @@ module sarez_lto_tb;
 
   // Run selection
   initial begin
-    void'($value$plusargs("test=%s", test_name));
+    string tests;
+    string queued [$];
+    int    first;
+    tests = test_name;
+    void'($value$plusargs("test=%s", tests));
+    first = 0;
+    for (int i = 0; i <= tests.len(); i++)
+      if (i == tests.len() || tests[i] == ",") begin
+        queued.push_back(tests.substr(first, i - 1));
+        first = i + 1;
+      end
+    test_name = tests;
     seed = bench::plusarg_seed();
     random_state = mix64(64'(seed) ^ 64'h5DEE_CE66_D1CE_4E5B);
     if (random_state == 0)
@@ -1930,19 +2186,25 @@ module sarez_lto_tb;
     bench::note($sformatf("seed %0d", seed));
 
     bench::initial_reset();
-    case (test_name)
-      "workload":  bench::run_workload();
-      "lanes":     bench::run_lanes_all();
-      "bank":      bench::run_bank();
-      "phase":     bench::run_phase();
-      "order":     bench::run_order();
-      "resets":    bench::run_resets();
-      "reset_min": bench::run_reset_min();
-      "registers": bench::run_registers();
-      "no_ack":    bench::run_no_ack();
-      "overflow":  bench::run_overflow();
-      default:     bench::fail($sformatf("unknown test %s", test_name));
-    endcase
+
+    // A run may name several tests, which follow each other after the one reset
+    foreach (queued[t]) begin
+      test_name = queued[t];
+      case (test_name)
+        "workload":  bench::run_workload();
+        "lanes":     bench::run_lanes_all();
+        "bank":      bench::run_bank();
+        "phase":     bench::run_phase();
+        "order":     bench::run_order();
+        "resets":    bench::run_resets();
+        "reset_min": bench::run_reset_min();
+        "registers": bench::run_registers();
+        "no_ack":    bench::run_no_ack();
+        "overflow":  bench::run_overflow();
+        "scores":    bench::run_scores();
+        default:     bench::fail($sformatf("unknown test %s", test_name));
+      endcase
+    end
     bench::finish_bench();
   end
 

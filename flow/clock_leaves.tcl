@@ -98,16 +98,19 @@ utl::info FLW 964 "SRAM clock pins hung on leaf nets: [llength $::sram_clock_pin
 
 # Balance
 # Each tap's tree gets delay cells at its root until its mean latency is
-# within a few ps of the latest tap's. The latency is read at SS with the
+# within a few ps of the latest tap of its clock. The latency is read at SS with the
 # placement's wire estimate, as repair reads it.
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC_FILE)
 set delay_master BUFx4_ASAP7_75t_L
 set tolerance 6.0
 set pending [dict create]
+set tap_groups [dict create core $::core_tap_net_names dsp $::dsp_tap_net_names]
 set tap_sinks [dict create]
-foreach net_name $::core_tap_net_names {
-    dict set tap_sinks $net_name [tree_sinks [$block findNet $net_name]]
+dict for {group net_names} $tap_groups {
+    foreach net_name $net_names {
+        dict set tap_sinks $net_name [tree_sinks [$block findNet $net_name]]
+    }
 }
 
 proc mean_latencies {tap_sinks} {
@@ -143,23 +146,29 @@ for {set round 0} {$round < 4} {incr round} {
     estimate_parasitics -placement
     set latencies [mean_latencies $tap_sinks]
     if {$target eq ""} {
-        set target 0.0
-        dict for {net_name latency} $latencies {
-            set target [expr {max($target, $latency)}]
+        set target [dict create]
+        dict for {group net_names} $tap_groups {
+            set latest 0.0
+            foreach net_name $net_names {
+                set latest [expr {max($latest, [dict get $latencies $net_name])}]
+            }
+            foreach net_name $net_names {
+                dict set target $net_name $latest
+            }
         }
     }
     set changed 0
     dict for {net_name latency} $latencies {
-        set deficit [expr {$target - $latency}]
+        set deficit [expr {[dict get $target $net_name] - $latency}]
         utl::info FLW 965 [format "Round %d: tap %s mean latency %.1f ps, %.1f ps short of %.1f ps." \
-                               $round $net_name $latency $deficit $target]
+                               $round $net_name $latency $deficit [dict get $target $net_name]]
         if {$deficit <= $tolerance} {
             continue
         }
         set cells [expr {int(floor(($deficit + $tolerance / 2) / $cell_delay))}]
         for {set index 0} {$index < $cells} {incr index} {
             insert_buffer -net $net_name -buffer_cell $delay_master \
-                -buffer_name "clk_core_delay_$added" -net_name "clk_core_delay_net_$added"
+                -buffer_name "clk_delay_$added" -net_name "clk_delay_net_$added"
             incr added
         }
         if {$cells > 0} {
@@ -186,6 +195,6 @@ for {set round 0} {$round < 4} {incr round} {
         set cell_delay [expr {$gained / $count}]
     }
 }
-utl::info FLW 966 "Delay cells added at the core taps: $added."
+utl::info FLW 966 "Delay cells added at the taps: $added."
 global_connect
 detailed_placement

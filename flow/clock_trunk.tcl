@@ -245,13 +245,46 @@ foreach gate $gates {
     $gate setPlacementStatus FIRM
 }
 
-# Nets for the tree builder
-# The core trees start at the taps, and the lane and register clocks at
-# their ports.
-set tree_nets $::core_tap_net_names
-foreach port {clk_dsp clk_reg} {
-    lappend tree_nets [[[$block findBTerm $port] getNet] getName]
+# Lane clock taps
+# clk_dsp enters at the foot of the bus column. Bus stage 2 sits 240 um up
+# the column from the lane mouths and stage 1, so its registers get a tree of
+# their own from a second buffer at the foot, and the balancing step then
+# brings both trees to one latency. Nearly every clk_dsp register is a port
+# register, and the port budgets count from their mean arrival.
+set dsp_net [[$block findBTerm clk_dsp] getNet]
+set dsp_pin [lindex [[lindex [[$block findBTerm clk_dsp] getBPins] 0] getBoxes] 0]
+set foot_x [expr {([$dsp_pin xMin] + [$dsp_pin xMax]) / 2}]
+set foot_y [expr {[[$block getCoreArea] yMin] + 17 * $row_height}]
+set middle_y [expr {([[$block getCoreArea] yMin] + [[$block getCoreArea] yMax]) / 2}]
+set dsp_sinks [dict create north {} south {}]
+foreach iterm [$dsp_net getITerms] {
+    if {[$iterm getIoType] ne "INPUT"} {
+        continue
+    }
+    set box [[$iterm getInst] getBBox]
+    set part [expr {([$box yMin] + [$box yMax]) / 2 > $middle_y ? "north" : "south"}]
+    dict lappend dsp_sinks $part $iterm
 }
+set ::dsp_tap_net_names {}
+foreach part {north south} {
+    set buffer [new_cell $trunk_master "clk_dsp_$part" $foot_x $foot_y]
+    [$buffer findITerm A] connect $dsp_net
+    set net [new_clock_net "clk_dsp_net_$part"]
+    [$buffer findITerm Y] connect $net
+    foreach iterm [dict get $dsp_sinks $part] {
+        $iterm disconnect
+        $iterm connect $net
+    }
+    lappend ::dsp_tap_net_names [$net getName]
+}
+global_connect
+detailed_placement
+
+# Nets for the tree builder
+# The core trees start at the taps, the lane clock's at its two buffers at
+# the foot of the column, and the register clock's at its port.
+set tree_nets [concat $::core_tap_net_names $::dsp_tap_net_names]
+lappend tree_nets [[[$block findBTerm clk_reg] getNet] getName]
 set ::env(CTS_ARGS) [list -clk_nets $tree_nets -max_skew $::env(CTS_MAX_SKEW) -max_slew $::env(CTS_MAX_SLEW) \
                          -buf_list $::env(CTS_BUF_LIST) -apply_ndr $::env(CTS_NDR)]
 utl::info FLW 962 [format "Core clock trunk: %d buffers, %d taps, %d tree nets, %d SRAM clock pins held back." \

@@ -40,13 +40,16 @@ export NUM_CORES ?= 4
 # Floorplan
 # The outline is derived from the netlist's area at this utilization (macros
 # and scan flops included) and aspect ratio, with lane channels no narrower
-# than the width given. CORE_WIDTH and CORE_HEIGHT freeze it.
+# than the width given. CORE_WIDTH and CORE_HEIGHT freeze it: at RTL freeze
+# the netlist's 15,970 um2 of cells (scan flops counted) and 59,023 um2 of
+# SRAMs gave a core 498.64 um wide, set by the lane row, and 244.08 um tall
+# at 61.6% (a 502.96 x 248.40 um die, aspect 2.02).
 export OUTLINE_UTILIZATION = 62
 export OUTLINE_ASPECT      = 2.0
 export LANE_CHANNEL_WIDTH  = 12.0
 export BUS_COLUMN_WIDTH    = 45.0
-export CORE_WIDTH         ?=
-export CORE_HEIGHT        ?=
+export CORE_WIDTH         ?= 498.636
+export CORE_HEIGHT        ?= 244.08
 export PRE_FLOORPLAN_TCL   = $(FLOW_DIR)/outline.tcl
 export POST_FLOORPLAN_TCL  = $(FLOW_DIR)/post_floorplan.tcl
 export MACRO_ROWS_HALO_X   = 1.08
@@ -62,10 +65,15 @@ export DONT_BUFFER_PORTS       = 0
 export PLACE_DENSITY           = 0.62
 export GPL_TIMING_DRIVEN       = 1
 export GPL_ROUTABILITY_DRIVEN  = 1
-export POST_GLOBAL_PLACE_TCL   = $(FLOW_DIR)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL   = $(FLOW_DIR)/post_global_place.tcl
 export PRE_DETAIL_PLACE_TCL    = $(FLOW_DIR)/bus_buffers.tcl
 export POST_DETAIL_PLACE_TCL   = $(FLOW_DIR)/place_repair.tcl
 export TNS_END_PERCENT         = 100
+
+# Repair keeps a fifth of every slew and capacitance limit in hand, because
+# its estimate of a long net came in below the extracted one.
+export SLEW_MARGIN             = 20
+export CAP_MARGIN              = 20
 
 # Clock tree
 # The core trunk and its taps are built by our own hook, and the tree

@@ -3,6 +3,10 @@
 # applied again before this repair.
 set_dont_use $::env(DONT_USE_CELLS)
 estimate_parasitics -placement
+
+# scan_en is held by case analysis in both modes, and repair leaves such a
+# port's net unbuffered unless asked, so its 22,000 scan enables got no tree.
+repair_design -case_ports -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 repair_timing_helper -setup
 source [file join [file dirname [info script]] bus_buffers.tcl]
 detailed_placement

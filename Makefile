@@ -145,9 +145,9 @@ check-floorplan-case: place
 	grep -q '^FAIL macro_orientation' $(BUILD)/floorplan_case.log
 	grep -q '^FAIL routing_layers' $(BUILD)/floorplan_case.log
 
-# Layout picture for the README, drawn by OpenROAD from the placed DEF
-picture: $(PLACED_DEF)
-	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) LAYOUT_DEF=$(PLACED_DEF) \
+# Layout picture for the README, drawn by OpenROAD from the routed DEF
+picture: finish
+	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) LAYOUT_DEF=$(RESULTS)/6_final.def \
 		LAYOUT_PNG=$(abspath doc/layout.png) openroad -no_splash -exit scripts/layout_picture.tcl
 
 # Equivalence of a netlist with the RTL, by default the synthesized one. A

@@ -2,7 +2,8 @@ Runs
 ====
 
 One row a run that decided something. Timing is at SS with OCV, uncertainty,
-scan flops and clock gates, and ideal clocks, from the placed database.
+scan flops and clock gates. Up to the trial placement it is with ideal clocks
+from the placed database.
 Hold is at FF before hold repair. Overflow is global-route overflow where a
 global route was run.
 
@@ -65,5 +66,56 @@ global route was run.
      - not routed
      - 502.96 x 246.24 um die, 62.3%, 93,415 cells
 
+   * - First route, one engine
+     - ``617d639``
+     - GDS
+     - -39.7 / not read / not read
+     - -1.159
+     - met
+     - 16 at global route
+     - 6
+     - 502.96 x 246.24 um die
+   * - Gap between neighbouring lanes' SRAMs
+     - ``617d639``
+     - GDS, whole sign-off
+     - -23.3 / +65.6 / +452.5
+     - -0.675
+     - +3.8
+     - not read
+     - 0
+     - 502.96 x 246.24 um die, 63.95%, 115,494 placed cells
+   * - SRAM clock pins on own buffers, wide rule on half the tree
+     - ``617d639``
+     - GDS
+     - -6.3 (``clk_core``)
+     - -0.028
+     - +0.7
+     - not read
+     - 0
+     - 502.96 x 246.24 um die
+   * - Scale unit's bit length registered, port buffers
+     - ``525152f``
+     - GDS
+     - -21.9 (``rx_data_out``, ``clk_dsp``)
+     - -0.139
+     - +8.2
+     - 2,719 at global route
+     - 0
+     - 502.96 x 248.40 um die
+   * - Frozen outline: two ``clk_dsp`` trees, scan enable tree, input port buffers kept
+     - ``525152f`` (flow at ``f29fc40``)
+     - GDS, whole sign-off
+     - met in both modes at both corners (sign-off's slack check)
+     - 0
+     - met
+     - not read
+     - 0
+     - 502.956 x 248.40 um die, 63.1%, 117,710 standard cells
+
+Rows from the first route on are timed on the routed database with
+propagated clocks and extracted parasitics, read in one session with both
+corners loaded, except where a whole sign-off run is named.
+
 Records: First synthesis and the engine count, Operand width of the solve
-engine, and Placement of the trial netlist.
+engine, Placement of the trial netlist, Clock trees of the first full pass,
+First routing of the full design, and Sign-off of the first full pass.

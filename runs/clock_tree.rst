@@ -73,14 +73,56 @@ at -45 ps (TNS -2.0 ns) in the engine's multipliers, and hold repair put in
      - 372 to 396
      - 76
 
+Later runs
+----------
+
+Three more changes went in before the outline was frozen (see First routing
+of the full design). Each SRAM clock pin got a buffer of its own, half of the
+tree's levels took the wide non-default rule, and ``clk_dsp`` was split into
+a tree for bus stage 2 and one for the lane mouths and stage 1, both from
+buffers at the column's foot and balanced by the same step. On the frozen
+layout the project's clock report gives, at SS over every sink:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Sinks
+     - Insertion min / mean / max (ps)
+     - Skew (ps)
+   * - ``clk_core``
+     - 15,922 flops, 21 SRAMs
+     - 264.4 / 292.1 / 337.7
+     - 73.3 (56.6 over the flops alone)
+   * - ``clk_dsp``
+     - 5,970 flops
+     - 183.1 / 201.6 / 220.1
+     - 37.1
+   * - ``clk_reg``
+     - 96 flops
+     - 95.3 / 96.2 / 97.1
+     - 1.9
+
+The ``clk_dsp`` port registers lie within 18.1 ps of the domain's mean at SS
+and 12.6 ps at FF. Every regional gate's enable has at least 221 ps of setup
+slack at SS and 153 ps of hold slack at FF.
+
+The core skew misses its 60 ps. Most of it is inside the engine's region
+(7,859 sinks, 264 to 316 ps), whose tree the tree builder makes alone below
+the one gate, and the rest is the lane 1 SRAMs at 338 ps. A first attempt
+split the engine's region into six strips of at most 1,500 sinks, each with a
+buffer in the band, balanced like the taps. It made the engine's spread worse
+(318 to 397 ps, 79 ps of skew, setup -31.6 ps), because the gate's own net
+then ran 180 um along the band to the strips' buffers, so it was not kept.
+
 Open
 ----
 
-The insertion delay is over the 380 ps target by up to 16 ps at this stage.
-About 210 ps of it is the trunk: the port's wire down the column and into the
-first buffers takes about 95 ps at SS, and each 80 um trunk stage about 48
-ps. The leaf trees of the lanes are deeper than their 400 sinks need, since
-the tree builder balances them against the engine's tree.
+The core skew of 73.3 ps is over the 60 ps target. The insertion delay,
+which ran up to 16 ps over its 380 ps target at the fourth run, is within it
+on the routed layout (337.7 ps). About 160 ps of it is the trunk: the port's
+wire down the column and into the first buffers takes about 57 ps at SS
+routed, and each 80 um trunk stage about 42 ps.
 
 Bus column
 ----------

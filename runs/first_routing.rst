@@ -78,3 +78,31 @@ read by a session with both corners loaded, over every flop and SRAM clock
 pin of each domain. The setup misses that remain are in the engine's scale
 unit, where the bit length of the 63-bit diagonal entry is found in a chain
 of about twenty gates in the same cycle as the shifts that depend on it.
+
+Scale unit, port buffers and the frozen outline
+-----------------------------------------------
+
+With the bit length registered a cycle ahead of the shifts, the worst
+``clk_core`` path on the routed layout went from -23.3 to +30.5 ps, and a
+candidate takes 897 cycles. The same run first buffered every port, and the
+outputs of the bus then missed by up to 57 ps: the port buffers sat where
+global placement left them, up to 35 um from their pins, and buffers that
+repair added after the tree were pushed out of the column's fences. Moving
+every port buffer onto its pin overflowed global routing (22,000 tracks at
+the foot of the column, where the 1,280 input buffers piled up), so that was
+dropped. Repair after the tree now puts its bus buffers into the stage
+fences, which left the outputs at -21.9 ps against the mean arrival of the
+lane clock's port registers, since stage 2 at the top of the column was
+clocked 38 ps after them. Splitting ``clk_dsp`` into a tree for stage 2 and
+one for the rest, balanced to one latency, met it.
+
+Sign-off's electrical check had also found 17 scan enables with up to 387 ps
+of slew, because repair leaves a port under case analysis unbuffered unless
+asked, and one input port whose buffer repair had rebuilt into an inverter
+pair. Repair after placement now buffers ``scan_en`` with a fifth of every
+slew and capacitance limit in hand, and the input port buffers are kept from
+repair.
+
+The routed layout on the frozen outline (``f29fc40``) has no router
+violation and meets setup and hold in both modes at both corners in the
+whole sign-off run. Its netlist is the one that CI proves equal to the RTL.

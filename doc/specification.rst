@@ -37,55 +37,55 @@ Data flow
      - dsp to core
      - flops
      - 4,800 (600 each)
-     - 11,938 (1,492 each)
+     - 11,872 (1,484 each)
    * - ``lane_averager``
      - 8
      - core
      - 2 x ``sram_2048x39`` each
      - 9,600 (1,200 each)
-     - 11,421 (1,427 each)
+     - 11,764 (1,470 each)
    * - ``correlator``
      - 1
      - core
      -
      - 12,000
-     - 15,121
+     - 16,005
    * - ``candidate_generator``
      - 1
      - core
      - 1 x ``sram_2048x39``
      - 1,200
-     - 1,142
+     - 1,137
    * - ``solve_engine``
      - ``NUM_ENGINES``
      - core
      - 4 x ``sram_128x64`` each
      - 15,000 each
-     - 43,053 each
+     - 45,322 each
    * - ``best_tracker``
      - 1
      - core
      -
      - 1,200
-     - 989
+     - 1,003
    * - ``preset_handshake``
      - 8
      - core and dsp
      -
      - 1,600 (200 each)
-     - 2,144 (268 each)
+     - 2,158 (269 each)
    * - ``training_sequencer``
      - 1
      - core
      -
      - 1,500
-     - 380
+     - 383
    * - ``reg_block``
      - 1
      - reg and core
      -
      - 3,500
-     - 2,643
+     - 2,676
 
 The units other than the engines add up to 38,000 cells and three engines to
 45,000. The first synthesis is compared with this table unit by unit, and
@@ -96,9 +96,10 @@ The first synthesis gave 51,000 cells for the units other than the engines
 and 41,159 for each engine, whose 24-bit multipliers (see Precision) and the
 kit's inverting flops put it far over its budget. ``NUM_ENGINES`` is therefore
 1, and the planned size is corrected to about 94,000 cells with one engine.
-The Synthesized column gives the netlist of the one-engine design (94,126
-standard cells and 21 SRAMs, of which 145 cells sit at the top level and 18
-in the reset synchronizers and regional gates). The run record First
+The Synthesized column gives the netlist of the one-engine design at RTL
+freeze (97,618 standard cells and 21 SRAMs, of which 148 cells sit at the top
+level and 18 in the reset synchronizers and regional gates). The trial
+netlist before the last RTL changes had 94,126. The run record First
 synthesis and the engine count gives the figures of the first synthesis.
 
 Averaging

@@ -90,6 +90,16 @@ could then not be ripped up, so it was not kept either. The clock
 slews over 60 ps at TT are in the engine's tree, whose leaves reach 90 ps at
 SS.
 
+A last attempt put only the scan enable's buffers that feed one stage into
+that stage's fence, and put a buffer back on any input port that had lost
+it, keeping the buffer but not the net from repair. Checked with ``signoff
+run --only slack,electrical`` on its routed layout, the port buffers passed
+and the slew misses fell from 343 pins to 16 (scan enables inside the
+engine, up to 385 ps), but four scan inputs then missed hold at FF by up to
+3.3 ps (``scan_in[19]`` to ``u_reg.xfer_rdata[30]``), where the routed layout
+on ``f29fc40`` meets it. It was not kept, and it is the next step for the
+electrical class.
+
 Not run or not judged: the DRC deck ran on 255 of the die's windows; markers
 in 14 rules that stock blocks break too (167,106 markers) were not judged; the kit has no
 antenna rules and no LVS deck, so LVS traced metal to cell pins only; the

@@ -32,8 +32,8 @@ own clock by two flops and then acts synchronously, so a reset takes effect two
 edges of its clock after it is asserted and ends two edges after it is
 released.
 
-Every reset must stay low for at least 32 ns (eight ``clk_reg`` cycles, 45
-``clk_core`` cycles, 43 ``clk_dsp`` cycles) while all three clocks run. This
+Every reset must stay low for at least 32 ns (eight ``clk_reg`` cycles, or 45
+whole ``clk_core`` and 42 whole ``clk_dsp`` cycles) while all three clocks run. This
 covers the two-flop reset synchronizer of every domain, the synchronized copy
 of the reset that each crossing passes to its other side (two more edges of the
 slowest clock, ``clk_reg``), and the regional clock gates, which are forced

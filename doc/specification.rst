@@ -394,10 +394,10 @@ then the floorplan derives it from the netlist: the core is twice as wide as
 tall at 62% of the cell area (flops counted at their scan twins' area) plus
 the macro area, but at least as wide as the lane row (17 x 20.33 um of
 macros, nine channels of at least 12 um and a 45 um bus column, 498.6 um),
-and its height is rounded up to eight rows (2.16 um). The trial netlist has
-15,600 um2 of cells and 59,023 um2 of SRAM, so the row sets the width: a
-498.64 x 241.92 um core inside a 502.96 x 246.24 um die (aspect 2.04, 61.9%
-at the outline, 62.3% after placement).
+and its height is rounded up to eight rows (2.16 um). At RTL freeze the
+netlist had 15,970 um2 of cells and 59,023 um2 of SRAM, so the row sets the
+width, and the outline was frozen at a 498.636 x 244.08 um core inside a
+502.956 x 248.40 um die (aspect 2.02, 61.6% at the outline).
 
 .. code-block:: text
 

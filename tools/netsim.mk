@@ -8,3 +8,7 @@ NETSIM_SECONDS ?= 600
 four_state_sim = timeout $(NETSIM_SECONDS) poppy sim -f $(1) --top $(2) --seed 1 \
 	--threads $(NETSIM_THREADS) --build-threads $(NETSIM_THREADS) --timescale 1ns/1ps $(3)
 NETSIM_GATE_OPTIONS := -nospecify
+
+# Activity of a run for power, from a random register state: $(1) the SAIF
+# file, $(2) the scope and $(3) the start time in ps.
+activity_options = -initreg random:1 --x-initial 0 --activity $(abspath $(1)) --activity-scope $(2) --activity-from $(3)

@@ -18,7 +18,7 @@ set changed 1
 while {$changed} {
     set changed 0
     foreach inst [$block getInsts] {
-        if {[dict exists $stage_of $inst] || [$inst getGroup] ne "NULL"
+        if {[dict exists $stage_of $inst] || [$inst getGroup] ne "NULL" || [$inst isFixed]
             || ![regexp {^(BUF|INV|HB|CKINV)} [[$inst getMaster] getName]]} {
             continue
         }

@@ -2,48 +2,15 @@
 
 set block [ord::get_db_block]
 
-proc clock_cell {inst} {
-    return [regexp {^(BUF|INV|CKINV|HB)} [[$inst getMaster] getName]]
-}
-
-# Nets of a tap's tree below its root, and the register and SRAM clock pins
-# at its leaves
-proc tree_nets {net} {
-    set nets [list $net]
-    foreach iterm [$net getITerms] {
-        set inst [$iterm getInst]
-        if {[$iterm getIoType] eq "INPUT" && [clock_cell $inst]} {
-            foreach output [$inst getITerms] {
-                if {[$output getIoType] eq "OUTPUT" && [$output getNet] ne "NULL"} {
-                    lappend nets {*}[tree_nets [$output getNet]]
-                }
-            }
-        }
-    }
-    return $nets
-}
-
-proc tree_sinks {net} {
-    set sinks {}
-    foreach tree_net [tree_nets $net] {
-        foreach iterm [$tree_net getITerms] {
-            set inst [$iterm getInst]
-            if {[$iterm getIoType] eq "INPUT" && ![clock_cell $inst]} {
-                lappend sinks "[$inst getName]/[[$iterm getMTerm] getName]"
-            }
-        }
-    }
-    return $sinks
-}
-
-proc centre {box} {
-    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-}
+source [file join [file dirname [info script]] clock_common.tcl]
 
 # SRAM clock pins
 # Each pin gets a buffer of its own, a copy of the driver of its region's
 # leaf net nearest to it, fed from the same net as that driver. The pin's
-# 25 fF would otherwise double a leaf buffer's load and slow its flops.
+# 25 fF would otherwise double a leaf buffer's load and slow its flops. The
+# buffer of an SRAM in the engine's region joins the region's group, because
+# a buffer outside the group can't stand there, and legalization put two of
+# them in the bus column, 70 um of wire from their pins.
 set sram_index 0
 foreach entry $::sram_clock_pins {
     lassign $entry name mterm net_name
@@ -85,6 +52,13 @@ foreach entry $::sram_clock_pins {
         continue
     }
     set buffer [odb::dbInst_create $block [$leaf_driver getMaster] "clk_sram_$sram_index"]
+    set group [engine_group_at {*}[centre [[$block findInst $name] getBBox]]]
+    if {$group ne ""} {
+        set box [lindex [[$group getRegion] getBoundaries] 0]
+        set px [expr {min(max($px, [$box xMin]), [$box xMax] - 2 * [[$buffer getMaster] getWidth])}]
+        set py [expr {min(max($py, [$box yMin]), [$box yMax] - 2 * [[$buffer getMaster] getHeight])}]
+        $group addInst $buffer
+    }
     $buffer setLocation [expr {int($px)}] [expr {int($py)}]
     $buffer setPlacementStatus PLACED
     [$buffer findITerm A] connect [[$leaf_driver findITerm A] getNet]

@@ -5,10 +5,15 @@ set_dont_use $::env(DONT_USE_CELLS)
 estimate_parasitics -placement
 
 # scan_en is held by case analysis in both modes, and repair leaves such a
-# port's net unbuffered unless asked, so its 22,000 scan enables got no tree.
-repair_design -case_ports -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+# port's net unbuffered, so its 22,000 scan enables got no tree. With the
+# case analysis in place the timer also gave the tree no input slew, and its
+# buffers came out too small for sign-off, which judges the limits with it
+# off. Repair here runs with it off as well.
+unset_case_analysis [get_ports scan_en]
+repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+set_case_analysis 0 [get_ports scan_en]
 repair_timing_helper -setup
-source [file join [file dirname [info script]] bus_buffers.tcl]
+source [file join [file dirname [info script]] group_members.tcl]
 detailed_placement
 
 # Bus column

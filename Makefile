@@ -6,7 +6,9 @@ SHELL := /bin/bash
 
 TOP := sarez_lto
 BUILD := build
-THREADS ?= 4
+# The layout repeats exactly only at one thread count, so the figures in the
+# documents come from this one.
+THREADS ?= 8
 FLOW_HOME ?= /opt/orfs/flow
 SIGNOFF_HOME ?= /opt/signoff
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
@@ -25,9 +27,11 @@ SDC_FUNC := constraints/func.sdc
 CONSTRAINTS := $(sort $(wildcard constraints/*.sdc constraints/*.tcl))
 FLOW_CONFIG := flow/config.mk
 FLOORPLAN_FILES := $(FLOW_CONFIG) $(addprefix flow/,outline.tcl post_floorplan.tcl scan_swap.tcl floorplan.tcl taps.tcl pdn.tcl)
-PLACE_FILES := $(FLOW_CONFIG) $(addprefix flow/,post_global_place.tcl scan_stitch.tcl port_buffers.tcl bus_buffers.tcl place_repair.tcl)
-CTS_FILES := $(FLOW_CONFIG) $(addprefix flow/,clock_trunk.tcl clock_leaves.tcl bus_buffers.tcl cts_repair.tcl)
-ROUTE_FILES := $(FLOW_CONFIG) $(wildcard flow/route*.tcl)
+GROUP_FILES := $(addprefix flow/,group_members.tcl bus_buffers.tcl engine_members.tcl)
+PLACE_FILES := $(FLOW_CONFIG) $(GROUP_FILES) $(addprefix flow/,post_global_place.tcl scan_stitch.tcl port_buffers.tcl place_repair.tcl)
+CTS_FILES := $(FLOW_CONFIG) $(GROUP_FILES) $(addprefix flow/,clock_trunk.tcl clock_common.tcl clock_leaves.tcl cts_repair.tcl)
+ROUTE_FILES := $(FLOW_CONFIG) $(GROUP_FILES) $(wildcard flow/route*.tcl)
+ECO_FILES := $(FLOW_CONFIG) $(addprefix flow/,engine_members.tcl eco.tcl clock_common.tcl port_buffers.tcl layer_rc.tcl)
 FINISH_FILES := $(FLOW_CONFIG) flow/layer_rc.tcl
 
 # Kit views
@@ -95,8 +99,11 @@ FLOW_AFTER_SYNTH := $(FLOW) -o $(RESULTS)/1_2_yosys.v -o $(RESULTS)/1_2_yosys.sd
 include mk/netsim.mk
 include mk/check_layout.mk
 include mk/reports.mk
+include mk/trunk_plan.mk
+include mk/views.mk
+include mk/pin_table.mk
 
-.PHONY: synth floorplan place cts grt route finish signoff early check-floorplan check-floorplan-case picture equiv equiv-case bench model unit ci clean
+.PHONY: synth floorplan place cts grt route eco finish signoff early check-floorplan check-floorplan-case picture equiv equiv-case bench model unit ci clean trunk-plan trunk-plan-case pin-table pin-table-case views
 
 synth:
 	$(call when_changed,synth,$(RTL_FILES) $(CONSTRAINTS) tools/synth.tcl, \
@@ -119,12 +126,19 @@ grt: cts
 	$(call when_changed,grt,$(STAMPS)/cts $(CONSTRAINTS) $(ROUTE_FILES), \
 		$(FLOW_AFTER_SYNTH) clean_route && $(FLOW_AFTER_SYNTH) grt)
 
+# The routed database is kept as 5_4_routed, and the ECO stage writes the
+# flow's 5_route from it, so that either stage can run again on its own.
 route: grt
 	$(call when_changed,route,$(STAMPS)/grt, \
-		rm -f $(RESULTS)/5_2_* $(RESULTS)/5_3_* $(RESULTS)/5_route.* && $(FLOW_AFTER_SYNTH) route)
+		rm -f $(RESULTS)/5_2_* $(RESULTS)/5_3_* $(RESULTS)/5_4_* $(RESULTS)/5_route.* && $(FLOW_AFTER_SYNTH) route && \
+		cp -p $(RESULTS)/5_route.odb $(RESULTS)/5_4_routed.odb && cp -p $(RESULTS)/5_route.sdc $(RESULTS)/5_4_routed.sdc)
 
-finish: route
-	$(call when_changed,finish,$(STAMPS)/route $(FINISH_FILES), \
+eco: route
+	$(call when_changed,eco,$(STAMPS)/route $(CONSTRAINTS) $(ECO_FILES), \
+		$(FLOW_AFTER_SYNTH) run RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=5_4_eco)
+
+finish: eco
+	$(call when_changed,finish,$(STAMPS)/eco $(FINISH_FILES), \
 		$(FLOW_AFTER_SYNTH) clean_finish && $(FLOW_AFTER_SYNTH) finish)
 
 $(PLACED_DEF): place
@@ -211,6 +225,7 @@ ci:
 # The whole sign-off from a clean checkout, and the own checks on the same
 # layout
 signoff: finish
+	$(MAKE) views
 	$(MAKE) fourstate NETLIST=$(FINAL_NETLIST)
 	$(MAKE) scan-shift NETLIST=$(FINAL_NETLIST)
 	$(MAKE) report-clocks

@@ -66,7 +66,7 @@ export PLACE_DENSITY           = 0.62
 export GPL_TIMING_DRIVEN       = 1
 export GPL_ROUTABILITY_DRIVEN  = 1
 export POST_GLOBAL_PLACE_TCL   = $(FLOW_DIR)/post_global_place.tcl
-export PRE_DETAIL_PLACE_TCL    = $(FLOW_DIR)/bus_buffers.tcl
+export PRE_DETAIL_PLACE_TCL    = $(FLOW_DIR)/group_members.tcl
 export POST_DETAIL_PLACE_TCL   = $(FLOW_DIR)/place_repair.tcl
 export TNS_END_PERCENT         = 100
 
@@ -94,6 +94,14 @@ export HOLD_SLACK_MARGIN      = 10
 export MIN_ROUTING_LAYER     = M2
 export MAX_ROUTING_LAYER     = M7
 export MIN_CLK_ROUTING_LAYER = M4
+
+# ECO on the routed design
+# Its hold margin sits just under zero, since at zero and above repair also
+# pads the ends that meet hold narrowly (430 cells at 1 ps, most of them at
+# the bus pins, where the router then failed to converge). The delay cell of
+# the clock balance, BUFx4_ASAP7_75t_L, gave 26 ps at SS on the routed taps.
+export ECO_HOLD_MARGIN    = -0.1
+export ECO_DELAY_CELL_PS  = 26
 
 # Reports
 export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/layer_rc.tcl

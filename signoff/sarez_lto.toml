@@ -170,3 +170,24 @@ reason = "the W words of a column stop below its M word, at most word 12, so the
 module = "solve_engine"
 text = ["if (low_entry < stage[7].col) begin"]
 reason = "in a column's first round the W words lie below its M word, so their lower entry is always below the column and only the upper entry can reach it"
+
+# Hand-off views, committed beside the ones that make views builds
+[[rebuilt]]
+committed = "views/sarez_lto.lef"
+built = "build/views/sarez_lto.lef"
+
+[[rebuilt]]
+committed = "views/sarez_lto_ss.lib"
+built = "build/views/sarez_lto_ss.lib"
+
+[[rebuilt]]
+committed = "views/sarez_lto_ff.lib"
+built = "build/views/sarez_lto_ff.lib"
+
+[[rebuilt]]
+committed = "views/sarez_lto_func.sdc"
+built = "build/views/sarez_lto_func.sdc"
+
+[[rebuilt]]
+committed = "views/sarez_lto_shift.sdc"
+built = "build/views/sarez_lto_shift.sdc"

@@ -230,7 +230,7 @@ signoff: finish
 	$(MAKE) scan-shift NETLIST=$(FINAL_NETLIST)
 	$(MAKE) report-clocks
 	$(MAKE) report-design
-	signoff run signoff/$(TOP).toml
+	signoff run signoff/$(TOP).toml $(SIGNOFF_ARGS)
 
 clean:
 	rm -rf $(STAMPS) $(SYNTH_DIR) $(FLOW_WORK) $(BUILD)/sim $(BUILD)/signoff-bench

@@ -6,8 +6,8 @@ Sarez-LTO has three clocks, asynchronous to each other. ``clk_core``
 through a trunk that we build ourselves, with a regional clock gate at each
 tap. ``clk_dsp`` (1.328 GHz) enters at the foot of the bus column on the south
 edge and ``clk_reg`` (250 MHz) on the west edge. The tree builder made two
-balanced trees for ``clk_dsp`` (north and south) and one for ``clk_reg``. The tables at the end are generated from the routed
-database and name it. Figures that rest on the abstract SRAM models (their
+balanced trees for ``clk_dsp`` (north and south) and one for ``clk_reg``.
+The tables at the end are generated from the routed database and name it. Figures that rest on the abstract SRAM models (their
 clock pin load, their typical-only timing with its 10% derate and their
 power) are marked as estimates.
 
@@ -29,10 +29,18 @@ branch, which clocks the ungated sinks nearest to the tap, the gate's own
 retiming flop among them. There are 12 gates and 12 free branches. Below
 every tap the tree builder made a leaf tree, and our balancing step then put
 delay cells at the root of the earlier taps until, by the placement's wire
-estimate, every tap's mean latency was within a few ps of the latest one. An
-SRAM clock pin gets a buffer of its own, copied from the nearest leaf buffer
-of its region, so that its load (about 25 fF in the abstract model) does not
-slow that buffer's flops.
+estimate, every tap's mean latency was within a few ps of the latest one.
+The engine's leaf buffers join the engine's placement group, so that they
+stand among their flops. An SRAM clock pin gets a buffer of its own, copied
+from the nearest leaf buffer of its region, so that its load (about 25 fF in
+the abstract model) does not slow that buffer's flops.
+
+The routed trees came out up to 40 ps apart, so the ECO on the routed
+database balances them again on extracted wires. It brings every tap's
+registers to one mean arrival by adding a delay cell (26 ps at SS) after the
+gate or taking out one that the first balance put there, and it moves an SRAM
+clock pin that arrives more than one cell's delay after its tap's registers
+one level up its tree.
 
 The regions are:
 

@@ -11,9 +11,8 @@ Every layout figure below comes from a script that runs again on a new
 database. The pin, outline, supply and SRAM tables are generated from the
 routed DEF, the GDS and the SRAMs' Liberty by ``make pin-table``, which
 writes them to ``doc/pin_table.rst``. The clock figures come from ``make
-report-clocks``. The layout measured here is the first full pass (flow at
-``f29fc40``), which is not yet signed off. The README's Status section lists
-what is still open.
+report-clocks``. The layout measured here is the released one (flow at
+``0b6d4a7``). The README's Status section lists what is still open.
 
 Outline
 -------
@@ -115,9 +114,8 @@ The PLL and the octal each allow 380 ps of insertion delay on their clock.
 We measure it from the clock pin to every sink (flops and SRAM clock pins),
 as the midpoint of the early and late arrival with the SDC's derates and
 extracted parasitics, and give the latest late arrival too. The figures below
-are from ``make report-clocks`` on the first full pass. The column marked
-"Released database" is filled by the same command on the database that is
-handed off (``REPORT_DB`` names it), and its figures then replace the others.
+are from ``make report-clocks`` on the released layout (flow at
+``0b6d4a7``).
 
 .. list-table:: Insertion delay (ps)
    :header-rows: 1
@@ -128,31 +126,27 @@ handed off (``REPORT_DB`` names it), and its figures then replace the others.
      - SS min / mean / max
      - SS latest late
      - FF min / mean / max
-     - Released database, SS max
    * - ``clk_core``
      - 380
      - 15,922 flops, 21 SRAMs
-     - 264.4 / 292.1 / 337.7
-     - 360.6
-     - 170.7 / 190.6 / 217.8
-     - not yet measured
+     - 316.4 / 332.5 / 353.2
+     - 378.6
+     - 199.4 / 210.1 / 235.7
    * - ``clk_dsp``
      - 380
      - 5,970 flops
-     - 183.1 / 201.6 / 220.1
-     - 236.1
-     - 123.0 / 137.6 / 149.6
-     - not yet measured
+     - 177.9 / 195.0 / 209.2
+     - 225.1
+     - 121.3 / 133.6 / 142.8
    * - ``clk_reg``
      - none
      - 96 flops
-     - 95.3 / 96.2 / 97.1
-     - 104.4
-     - 61.2 / 62.1 / 63.1
-     - not yet measured
+     - 102.2 / 103.5 / 105.7
+     - 112.4
+     - 67.3 / 68.3 / 70.1
 
-The latest ``clk_core`` sink is an SRAM clock pin, so the ``clk_core``
-figures are estimates (see SRAM models).
+The ``clk_core`` figures include the SRAM clock pins, whose loads come from
+the abstract SRAM models, so they are estimates (see SRAM models).
 
 The port budgets below count from the mean clock arrival at the block's port
 registers, not from the clock pin. So the octal's and the host's registers
@@ -167,19 +161,15 @@ we balance the trees to 25 ps.
    * - Clock
      - Skew over every sink at SS (target 60)
      - Port registers, largest offset from the mean at SS / FF (target 25)
-     - Released database
    * - ``clk_core``
-     - 73.3 (missed, open)
+     - 36.8
      - no port registers
-     - not yet measured
    * - ``clk_dsp``
-     - 37.1
-     - 18.1 / 12.6
-     - not yet measured
+     - 31.3
+     - 14.3 / 10.5
    * - ``clk_reg``
-     - 1.9
-     - 1.0 / 1.0
-     - not yet measured
+     - 3.5
+     - 1.3 / 1.0
 
 Port timing
 -----------
@@ -257,8 +247,7 @@ The lane and bus budgets assume that the octal and the PCS abut the block,
 and the register port's that the host is far away. The scan budgets are 30%
 of the shortest functional period and of the 10 ns shift period. Every port
 has a buffer inside the block, so the load seen from outside is one buffer
-input and the pin's wire. On the first full pass ``lane_preset_ack[7]`` had
-lost its buffer, which is an open sign-off item. The setup uncertainty is 3%
+input and the pin's wire. The setup uncertainty is 3%
 of each period (21.3 ps on ``clk_core``, 22.6 ps on ``clk_dsp``, 120 ps on
 ``clk_reg``, 300 ps in shift mode) and the hold uncertainty 8 ps.
 
@@ -330,9 +319,10 @@ joins the block there.
 Sign-off checks static IR drop at TT (0.7 V) against 2.5% of the supply on
 each rail, with the power of the sustained workload of the testbench and
 each SRAM at the power assumed in the SRAM table below. Its sources are every
-M9 strap along its whole length, held at the ideal supply. On the first full
-pass this gave 127.2 mW in all, and a worst drop of 1.76% (12.3 mV) on
-``VDD`` and 1.58% (11.0 mV) on ``VSS``.
+M9 strap along its whole length, held at the ideal supply. On the released
+layout this gave 134.6 mW in all, and a worst drop of 1.81% (12.7 mV) on
+``VDD`` and 2.23% (15.6 mV) on ``VSS``, both at the ``clk_dsp`` tree's
+buffers at the foot of the bus column.
 
 Note that these are the block's own share. The top's drop down to our M9
 straps adds to them, and the two levels must share the 2.5%. A top that
@@ -383,12 +373,14 @@ Scan and modes
 
 Every flop is on one of 32 scan chains, and each chain holds flops of one
 clock domain only. ``scan_in[n]`` and ``scan_out[n]`` belong to chain n and
-are timed on that chain's clock. Chains invert, because the kit's scan flop
-has only an inverted output. ``scan_out`` is tied low in the RTL and is
+are timed on that chain's clock. Each flop inverts the chain's data,
+because the kit's scan flop has only an inverted output, so a chain's
+polarity follows its count of flops and inverters (``make scan-shift``
+traces it for every chain). ``scan_out`` is tied low in the RTL and is
 driven by the chains once they are stitched after placement, so an RTL
 simulation of the top sees it low.
 
-.. list-table:: Scan chains (``make scan-shift`` on the first full pass)
+.. list-table:: Scan chains (``make scan-shift`` on the released netlist)
    :header-rows: 1
 
    * - Chains

@@ -1,16 +1,16 @@
 name,figure,value
 sarez_lto,bench_candidate_cycles,897
 sarez_lto,bench_list_cycles,43199
-sarez_lto,cell_area_um2,17821.6
+sarez_lto,cell_area_um2,18049.7
 sarez_lto,core_area_um2,121707
 sarez_lto,die_area_um2,124934
 sarez_lto,excepted_endpoints,2664
 sarez_lto,exceptions,16
-sarez_lto,hold_slack_ns,0.001631
+sarez_lto,hold_slack_ns,0.003511
 sarez_lto,max_delays_ns,15.4621
 sarez_lto,period_ns,0.7092
-sarez_lto,power_mw,127.18
-sarez_lto,setup_slack_ns,0.02263
+sarez_lto,power_mw,134.608
+sarez_lto,setup_slack_ns,0.016498
 sarez_lto,synth_cells,97618
 sarez_lto,timed_endpoints,93356
-sarez_lto,wire_length_um,1.22823e+06
+sarez_lto,wire_length_um,1.36927e+06

@@ -75,8 +75,12 @@ What was run
 - ``make trunk-plan`` and ``make pin-table`` on the same database, with
   sign-off's parasitics of that run, which wrote the trunk plan's and the
   integration notes' tables, with every check of both passing.
-- CI (``make ci``) on a clean checkout of the release commit, which rebuilds
-  the flow through the ECO and GDS (see the README for its time).
+- CI (``make ci``) on a clean checkout of ``a6c8ef8``, with an empty home
+  folder, in 19 minutes (exit 0). It rebuilt the flow through the ECO and
+  GDS, and its final DEF, database and netlist are byte for byte the ones
+  above. Its GDS differs only in the dates that GDS records when a library
+  and each of its structures is written (1 BGNLIB and 295 BGNSTR records of
+  19,465,098), so the GDS checksum above holds for this build only.
 
 Open
 ----

@@ -85,6 +85,6 @@ max = 126500
 
 [[goal]]
 figure = "aspect_ratio"
-value = "width_um / height_um"
+value = "die_width_um / die_height_um"
 min = 1.9
 max = 2.1

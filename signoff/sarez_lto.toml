@@ -3,6 +3,12 @@
 include = "signoff/sarez_lto.limits.toml"
 design = "design.json"
 
+# Time-outs times three. The constraint audit of func at SS, the longest
+# step, took 51 minutes in the whole run on 9ad7431 (SIGNOFF OPEN) and had not
+# ended after the default 60 minutes in a whole run from a clean checkout of
+# 9fc397f, both at -j 8 on 15 cores.
+patience = 3
+
 [vars]
 layout = "build/flow/results/asap7/sarez_lto/base"
 

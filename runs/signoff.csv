@@ -1,4 +1,5 @@
 name,figure,value
+sarez_lto,aspect_ratio,2.02478
 sarez_lto,bench_candidate_cycles,897
 sarez_lto,bench_list_cycles,43199
 sarez_lto,cell_area_um2,18049.7

@@ -2,6 +2,7 @@
 
 TOOLS_DIR := $(patsubst %/,%,$(dir $(lastword $(MAKEFILE_LIST))))
 include $(TOOLS_DIR)/netsim.mk
+include $(TOOLS_DIR)/unknown_start.mk
 
 # Synthesis
 # gatesyn reads its inputs from the environment in tools/synth.tcl. The

@@ -97,6 +97,8 @@ FLOW_AFTER_SYNTH := $(FLOW) -o $(RESULTS)/1_2_yosys.v -o $(RESULTS)/1_2_yosys.sd
 
 # Own checks on netlists and layouts
 include mk/netsim.mk
+include mk/scan_gate.mk
+include mk/unknown_start.mk
 include mk/check_layout.mk
 include mk/reports.mk
 include mk/trunk_plan.mk
@@ -221,6 +223,11 @@ ci:
 	$(MAKE) check-layout-case
 	$(MAKE) equiv EQUIV_NETLIST=$(FINAL_NETLIST)
 	$(MAKE) equiv-case
+	$(MAKE) scan-gate-case
+	$(MAKE) scan-gate-netlist
+	$(MAKE) scan-gate-netlist-case
+	$(MAKE) unknown-start
+	$(MAKE) unknown-start-case
 
 # The whole sign-off from a clean checkout, and the own checks on the same
 # layout

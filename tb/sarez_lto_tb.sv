@@ -21,6 +21,12 @@ module sarez_lto_tb;
   localparam real WATCHDOG_NS = 400000.0;
   localparam int MAX_PRINTED = 30;
 
+  // The engine's schedule does not depend on the data, so every candidate takes this long
+  localparam int CANDIDATE_CYCLES = 897;
+
+  // Core edges from a lane's last sample to the end of a run with an empty list
+  localparam int LIST_END_CYCLES = 10302;
+
   // Register map
   localparam logic [11:0] ADDR_ID = 12'h000;
   localparam logic [11:0] ADDR_CONTROL = 12'h001;
@@ -184,6 +190,12 @@ module sarez_lto_tb;
   int          poll_lane = 0;
   bit          run_without_model = 0;
 
+  // The last sample of a run held back to time the end of the run
+  bit          hold_last [LANES] = '{default: 0};
+  bit          release_last [LANES] = '{default: 0};
+  real         core_rise = 0.0;
+  real         reg_rise = 0.0;
+
   // Register shadow
   logic [34:0] shadow [12];
   logic [34:0] list_shadow [2048];
@@ -275,6 +287,9 @@ module sarez_lto_tb;
         stream_wait[l]--;
         return;
       end
+      if (hold_last[l] && !release_last[l] && capture_state[l] == CAPTURE_RUN
+          && capture_period[l] == capture_periods[l] - 1 && capture_count[l] == PHASES - 1)
+        return;
       stream_wait[l] = stream_gap[l] - 1;
       valid = 1;
 
@@ -929,8 +944,17 @@ module sarez_lto_tb;
       exp_lane_done = run_lanes;
     endtask
 
+    // A lane that sends less often than every other cycle stretches its periods
+    static function real period_length_ns();
+      int gap = 2;
+      for (int l = 0; l < LANES; l++)
+        if (stream_on[l] && stream_gap[l] > gap)
+          gap = stream_gap[l];
+      return PERIOD_NS * real'(gap) / 2.0;
+    endfunction
+
     static function real run_timeout(int lanes, int periods, int length);
-      return 4000.0 + PLAN_NS + real'(periods) * PERIOD_NS + real'(lanes) * 9000.0
+      return 4000.0 + PLAN_NS + real'(periods) * period_length_ns() + real'(lanes) * 9000.0
              + real'(lanes) * real'((length + ENGINES - 1) / ENGINES) * 1100.0;
     endfunction
 
@@ -1003,8 +1027,8 @@ module sarez_lto_tb;
       end
       if (candidate[34:11] !== '0 || list[34:20] !== '0)
         fail($sformatf("PERF registers have unused bits set: %h %h", candidate, list));
-      if (candidate == 0 || candidate > 1024)
-        fail($sformatf("PERF_CANDIDATE is %0d, expected 1 to 1024", candidate));
+      if (candidate != CANDIDATE_CYCLES)
+        fail($sformatf("PERF_CANDIDATE is %0d, expected %0d", candidate, CANDIDATE_CYCLES));
       if (list < candidate)
         fail($sformatf("PERF_LIST %0d is below PERF_CANDIDATE %0d", list, candidate));
       if (list > rounds * (candidate + 32) + 256)
@@ -1313,7 +1337,8 @@ module sarez_lto_tb;
       shuffle(entries);
       entries.push_back(ranked[0]);
       write_list(entries);
-      lane_stream(2, 1);
+      // Lane 2 sends every third cycle, so its FIFO sits empty between samples
+      lane_stream(2, 1, 3);
       stream_junk[0] = 1;
       lane_stream(0, 1);
       full_run(8'h04, "best last");
@@ -1686,6 +1711,75 @@ module sarez_lto_tb;
       check_register_file("after the core reset");
       foreach (indices[i])
         read_reg_expect(ADDR_LIST + 12'(indices[i]), list_shadow[indices[i]], "LIST after the core reset");
+
+      // A list read that meets the end of a run is refused or served, but always ends. The
+      // core reset follows a read of another register, so that the register block holds no
+      // list address when the run starts.
+      read_reg_expect(ADDR_ID, ID_VALUE, "before the core reset");
+      pulse_reset(1, 0, 0, RESET_NS);
+      wait_reset_ended();
+      configure(8'h01, 1, 160, 0, 'h148, 24);
+      start_run(8'h01);
+      list_read_at_run_end(0, 12'd1023);
+      wait_run_done(run_timeout(1, 1, 0));
+      check_results("list read at the end of the run");
+      check_status("after the list read at the end of the run");
+    endtask
+
+    // A list read whose synchronized request rises at the core edge at which busy falls,
+    // timed from the lane's last sample, which is held back until the clocks line up.
+    // LIST_END_CYCLES is the RTL's latency from that sample to the fall of busy, for one
+    // lane and an empty list, counted in core edges from the first one after the sample is
+    // written into the FIFO. Should the latency change, the read still passes but misses
+    // the cycle, so the run prints the edge that it aimed at.
+    static task list_read_at_run_end(int l, logic [11:0] index);
+      real         written;
+      real         first_edge;
+      real         busy_edge;
+      real         request_edge = 0.0;
+      bit          lined_up = 0;
+      logic [34:0] rdata;
+      bit          error;
+      bit          acked;
+
+      hold_last[l] = 1;
+      release_last[l] = 0;
+      while (!(capture_state[l] == CAPTURE_RUN && capture_period[l] == capture_periods[l] - 1
+               && capture_count[l] == PHASES - 1))
+        @(posedge clk_dsp);
+
+      // Released after this edge, the sample goes out at the falling edge and is written
+      // two rising edges from now
+      for (int attempt = 0; attempt < 64 && !lined_up; attempt++) begin
+        @(posedge clk_dsp);
+        #0.05;
+        written = $realtime - 0.05 + 2.0 * DSP_NS;
+        first_edge = core_rise + CORE_NS * real'(int'($floor((written - core_rise) / CORE_NS)) + 1);
+        if (first_edge - written < 0.03 || written - (first_edge - CORE_NS) < 0.03)
+          continue;
+        busy_edge = first_edge + CORE_NS * real'(LIST_END_CYCLES - 1);
+        request_edge = reg_rise + REG_NS * real'(int'($ceil((busy_edge - 2.0 * CORE_NS + 0.03 - reg_rise) / REG_NS)));
+        lined_up = request_edge < busy_edge - CORE_NS - 0.03;
+      end
+      release_last[l] = 1;
+      if (!lined_up) begin
+        fail("no clk_reg edge lines up with the end of the run");
+        hold_last[l] = 0;
+        return;
+      end
+
+      wait_capture(l, CAPTURE_DONE, 100.0);
+      hold_last[l] = 0;
+      #(request_edge - 2.5 - $realtime);
+      host_eager = 1;
+      reg_access(0, ADDR_LIST + index, '0, rdata, error, acked);
+      host_eager = 0;
+      note($sformatf("list read raised for the core edge at %0.3f ns, where busy falls, ended with reg_error %b",
+                     busy_edge, error));
+      if (!acked)
+        fail("the list read at the end of the run was not acknowledged");
+      else if (!error && rdata !== list_shadow[index])
+        fail($sformatf("LIST[%0d] read %h at the end of the run, expected %h", index, rdata, list_shadow[index]));
     endtask
 
     // 9: a lane that never acknowledges
@@ -2116,6 +2210,13 @@ module sarez_lto_tb;
     lane_phase <= phase_word;
     lane_preset_ack <= ack_word;
   end
+
+  // Last rising edges of the core and register clocks, to time requests against the core
+  always @(posedge clk_core)
+    core_rise = $realtime;
+
+  always @(posedge clk_reg)
+    reg_rise = $realtime;
 
   // Register port driver
   // The bench's class tasks set the host_* variables, and this process puts

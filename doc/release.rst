@@ -10,16 +10,14 @@ figures of the README, the trunk plan and the integration notes come from.
 Verdict
 -------
 
-The whole sign-off run on commit ``9ad7431`` (``make signoff
-SIGNOFF_ARGS="--record -j 8"``, whose layout is the flow's at ``0b6d4a7``)
-ends in SIGNOFF OPEN: 28 checks pass in both modes, and the goals check has
-one item open, the aspect ratio. The specification's limits give that goal
-as ``width_um / height_um``, figures that no sign-off run gives, so it
-errors; the die's aspect is 2.02 (``die_width_um`` / ``die_height_um``),
-inside 1.9 to 2.1. The limits are locked, so the item stands in
-``signoff/pending``. ``signoff run --release`` allows nothing open and so
-cannot pass on this release, and it was not run. The release goes ahead
-without it, and the design is not signed off.
+Release 1.0 is signed off. The whole sign-off run with ``--release`` from a
+clean checkout of ``4600654`` (``make signoff SIGNOFF_ARGS="--release -j 8"``)
+ends in SIGNOFF PASS: 30 checks passed in both modes at SS with OCV and
+hold also at FF, the record within 2% of ``runs/signoff.csv``, and nothing
+open (``signoff/pending`` is empty). The same run on a clean checkout of
+``a63968a``, whose testbench is the earlier one, also ended in SIGNOFF PASS
+(30 checks). The specification's aspect goal reads ``die_width_um /
+die_height_um`` and passes at 2.0248.
 
 Views
 -----
@@ -67,25 +65,43 @@ extraction.
 What was run
 ------------
 
-- ``make signoff SIGNOFF_ARGS="--record -j 8"`` in the working tree at
-  ``9ad7431``, with every stage up to date: the views (built and compared
-  with the committed ones, 5 of 5 equal), the four-state reset check, scan
-  shift through all 32 chains, the clock and design reports at SS and FF,
-  and the whole sign-off run (65 minutes). It wrote ``runs/signoff.csv``.
-- ``make trunk-plan`` and ``make pin-table`` on the same database, with
-  sign-off's parasitics of that run, which wrote the trunk plan's and the
-  integration notes' tables, with every check of both passing.
-- CI (``make ci``) on a clean checkout of ``a6c8ef8``, with an empty home
-  folder, in 19 minutes (exit 0). It rebuilt the flow through the ECO and
-  GDS, and its final DEF, database and netlist are byte for byte the ones
-  above. Its GDS differs only in the dates that GDS records when a library
-  and each of its structures is written (1 BGNLIB and 295 BGNSTR records of
-  19,465,098), so the GDS checksum above holds for this build only.
+Each run below started from a clean checkout with an empty home folder and
+rebuilt synthesis, the flow through the ECO and GDS, the views and the own
+checks before the sign-off command.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Commit
+     - Command
+     - Verdict
+     - Time
+     - Constraint audit, ``func`` / ``shift`` at SS
+   * - ``7a59e5e``
+     - ``make signoff SIGNOFF_ARGS="--record -j 8"``
+     - SIGNOFF PASS, 28 checks, record written
+     - 57 min 27 s
+     - 49 min 31 s / 45 min 13 s
+   * - ``a63968a``
+     - ``make signoff SIGNOFF_ARGS="--release -j 8"``
+     - SIGNOFF PASS, 30 checks
+     - 55 min 28 s
+     - 42 min 49 s / 40 min 57 s
+   * - ``4600654``
+     - ``make signoff SIGNOFF_ARGS="--release -j 8"``
+     - SIGNOFF PASS, 30 checks
+     - 68 min 54 s
+     - 52 min 0 s / 47 min 50 s
+
+The sign-off command does not take ``--record`` and ``--release`` in one run,
+so the record was written first and committed. All three runs read the same
+final DEF and views, which are the ones named below, and their GDS differs
+only in the dates that GDS records when a library and each of its structures
+is written, so the GDS checksum below holds for one build only.
 
 Open
 ----
 
-The aspect ratio goal, as above. The README's Status section lists the
-other open items (three mutant survivors with their reasons, the IR drop
-shared with the top, and a gate-level bench run from an all-unknown start
-that ends with unknown values).
+The README's Status section lists what stays open: three mutant survivors
+with their reasons, the IR drop shared with the top, and the specification's
+cycle count of a candidate, which is one cycle short of the RTL's.

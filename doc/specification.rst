@@ -561,3 +561,12 @@ latency.
 ungated core clock, with the four-phase crossing between them. It asks the
 sequencer to open the ``gen`` region for a host access to the list and waits
 three cycles before it passes the access on.
+
+Status
+------
+
+Release 1.0 of this specification's design is signed off: the whole
+sign-off run with ``--release`` from a clean checkout of ``4600654`` ends in
+SIGNOFF PASS. One figure above does not match the RTL. A candidate takes 897
+cycles in every run, not 896 (Schedule and bound), and the parts given there
+are still to be corrected against the RTL.

@@ -120,6 +120,15 @@ global route was run.
      - not read
      - 0
      - 502.956 x 248.40 um die, 63.3%, 117,469 standard cells
+   * - Release 1.0: aspect goal on the die's figures, record, then release runs from clean checkouts
+     - ``525152f`` (flow at ``0b6d4a7``)
+     - GDS after the ECO, whole sign-off with ``--release``
+     - met in both modes at both corners: worst setup +16.5 ps (sign-off's slack check)
+     - 0
+     - +3.5
+     - not read
+     - 0
+     - 502.956 x 248.40 um die, 63.3%, 117,469 standard cells
 
 Rows from the first route on are timed on the routed database with
 propagated clocks and extracted parasitics, read in one session with both
@@ -127,5 +136,6 @@ corners loaded, except where a whole sign-off run is named.
 
 Records: First synthesis and the engine count, Operand width of the solve
 engine, Placement of the trial netlist, Clock trees of the first full pass,
-First routing of the full design, Sign-off of the first full pass, and
-Closure of the routed design.
+First routing of the full design, Sign-off of the first full pass,
+Closure of the routed design, Sign-off of release 1.0, Mutant survivors of
+the top-level testbench, and Unknown values from an all-unknown start.

@@ -12,8 +12,8 @@ empty, and the time-outs of the whole run are three times the default
 The sign-off command records figures only in a run of its own: with
 ``--release`` and ``--record`` together it stops with "CI and releases compare
 figures with the record; write it in a run of your own". So the record and
-the release are two whole runs, each from a clean checkout with the figures'
-layout rebuilt by the flow.
+the release are separate whole runs, each from a clean checkout with the
+figures' layout rebuilt by the flow.
 
 Record run
 ----------
@@ -67,9 +67,49 @@ The times are from the audit's command and table files. Both audits run at
 once on one core each, beside the other checks, and they decide the length of
 the whole run.
 
+Release runs
+------------
+
+A clean checkout of ``a63968a`` (the record above committed) ran ``make
+signoff SIGNOFF_ARGS="--release -j 8"`` in 55 min 28 s. Its final DEF, views
+and netlists had the same checksums as the record run's, and only the GDS
+differed (its dates). With the locked limits beside the checkout the lock
+check ran too:
+
+::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  mutants      2 of 2 items passed, 2492 s
+    PASS  sdc          22 of 22 items passed, 2894 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS sarez_lto: 30 passed; not applicable: frozen, antenna, levels, faults
+
+Its constraint audits took 42 min 49 s (``func``) and 40 min 57 s
+(``shift``). The testbench then gained the tests of the run record Mutant
+survivors of the top-level testbench and the checks of Unknown values from
+an all-unknown start, and a clean checkout of ``4600654`` ran the same command:
+
+::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  bench        17 of 17 items passed, 65 s
+    PASS  coverage     7 of 7 items passed, 124 s
+    PASS  gatesim      24 of 24 items passed, 1503 s
+    PASS  mutants      2 of 2 items passed, 2904 s
+    PASS  sdc          22 of 22 items passed, 3625 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS sarez_lto: 30 passed; not applicable: frozen, antenna, levels, faults
+
+The run took 68 min 54 s. Its mutant scores were 27 of 30 over all modules
+and 20 of 20 in control logic (17 of 20 before), every recorded figure equalled
+``runs/signoff.csv``, and the final DEF and views were again the same. The
+constraint audits took 52 min 0 s (``func``) and 47 min 50 s (``shift``),
+longer than before because CI ran on the same machine during their last 20
+minutes. With ``patience = 3`` the audit may take three hours.
+
 Sign-off's equivalence check compares the final netlist with the synthesized
 one at 68,776 points (1,605 outputs, 21,998 next states, 21,988 clocks and as
-many resets, and 1,197 SRAM inputs). In this run every point was proved. The
+many resets, and 1,197 SRAM inputs). In all three runs every point was proved. The
 check may leave points that its solver does not settle within its effort to
 random cycles. The report of an earlier whole run from a clean checkout of
 ``9fc397f``, which is not kept here, gives 97 such points, all in the engine's

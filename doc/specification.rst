@@ -289,8 +289,11 @@ L'[j+1][j]. The products of the next column over k < j do not
 wait for the reciprocal, so they overlap it. A candidate must finish within
 1,024 core cycles from its dispatch to its result, formation included. The
 testbench measures the longest (``candidate_cycles``). The schedule does not
-depend on data, so every candidate takes the same time: 896 cycles, of which
-123 form the equations, 763 factor them and 9 return the result.
+depend on data, so every candidate takes the same time: 897 cycles, of which
+one registers the dispatched candidate, 124 form the equations, 763 factor
+them and 9 return the result. The 9 include the last column's SRAM read,
+multiply and finalize. The count runs from the edge that raises
+``cand_valid`` to the one that raises ``result_valid``.
 
 Scoring and presets
 -------------------
@@ -567,6 +570,6 @@ Status
 
 Release 1.0 of this specification's design is signed off: the whole
 sign-off run with ``--release`` from a clean checkout of ``4600654`` ends in
-SIGNOFF PASS. One figure above does not match the RTL. A candidate takes 897
-cycles in every run, not 896 (Schedule and bound), and the parts given there
-are still to be corrected against the RTL.
+SIGNOFF PASS. Release 1.1 has the same function and layout, with cells
+moved to higher thresholds to cut leakage. The candidate time under Schedule
+and bound was corrected to the RTL's 897 cycles after release 1.0.

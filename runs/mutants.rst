@@ -104,9 +104,9 @@ now holds ``PERF_CANDIDATE`` to one value:
 
     ERROR 54926.113 ns [workload] PERF_CANDIDATE is 896, expected 897
 
-Note that the specification gives 896 cycles from dispatch to result while the
-RTL's register reads 897 in every run. We hold the register to the RTL's 897,
-and the figure in the specification needs a second look.
+The specification used to give 896 cycles from dispatch to result. The RTL
+has taken 897 since the scale unit gained its settle register (one more cycle
+of formation), and the specification now gives 897 with its parts.
 
 Mutant 104 opens the generator's region while the synchronized request is
 still low instead of when it rises. The region is then open earlier than

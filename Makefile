@@ -104,7 +104,9 @@ include mk/reports.mk
 include mk/trunk_plan.mk
 include mk/views.mk
 include mk/pin_table.mk
+include mk/leakage_report.mk
 
+.PHONY: leakage views-leakage views-leakage-update reports-leakage signoff-leakage
 .PHONY: synth floorplan place cts grt route eco finish signoff early check-floorplan check-floorplan-case picture equiv equiv-case bench model unit ci clean trunk-plan trunk-plan-case pin-table pin-table-case views
 
 synth:
@@ -142,6 +144,29 @@ eco: route
 finish: eco
 	$(call when_changed,finish,$(STAMPS)/eco $(FINISH_FILES), \
 		$(FLOW_AFTER_SYNTH) clean_finish && $(FLOW_AFTER_SYNTH) finish)
+
+# Release 1.1
+# The leakage variant starts from release 1.0's final database and
+# parasitics, moves cells to a higher threshold, and ends with the flow's own
+# final report and GDS. Its wires, fill and clock network are release 1.0's.
+LEAKAGE_RESULTS := $(FLOW_WORK)/results/asap7/$(TOP)/leakage
+LEAKAGE_FLOW := $(FLOW) FLOW_VARIANT=leakage
+LEAKAGE_FILES := $(FLOW_CONFIG) flow/leakage.tcl flow/extract.tcl flow/layer_rc.tcl $(CONSTRAINTS)
+# The parasitics that the swaps are timed on come from OpenROAD itself, which
+# extracts as sign-off does.
+EXTRACT_EXE := $(shell command -v openroad)
+
+leakage: finish
+	$(call when_changed,leakage,$(STAMPS)/finish $(LEAKAGE_FILES), \
+		rm -rf $(foreach kind,results logs reports objects,$(FLOW_WORK)/$(kind)/asap7/$(TOP)/leakage) && \
+		mkdir -p $(LEAKAGE_RESULTS) && \
+		$(LEAKAGE_FLOW) run OPENROAD_EXE=$(EXTRACT_EXE) RUN_SCRIPT=$(abspath flow/extract.tcl) RUN_LOG_NAME_STEM=6_0_extract \
+			EXTRACT_DEF=$(RESULTS)/6_final.def EXTRACT_SPEF=$(LEAKAGE_RESULTS)/6_0_start.spef && \
+		$(LEAKAGE_FLOW) run RUN_SCRIPT=$(abspath flow/leakage.tcl) RUN_LOG_NAME_STEM=6_0_leakage \
+			LEAKAGE_START_DIR=$(RESULTS) LEAKAGE_SPEF=$(LEAKAGE_RESULTS)/6_0_start.spef && \
+		cp $(RESULTS)/6_final.sdc $(LEAKAGE_RESULTS)/6_1_fill.sdc && \
+		cp $(RESULTS)/6_final.sdc $(LEAKAGE_RESULTS)/6_final.sdc && \
+		$(LEAKAGE_FLOW) do-6_report && $(LEAKAGE_FLOW) do-gds)
 
 $(PLACED_DEF): place
 	$(call when_changed,placed_def,$(STAMPS)/place, \
@@ -228,6 +253,11 @@ ci:
 	$(MAKE) scan-gate-netlist-case
 	$(MAKE) unknown-start
 	$(MAKE) unknown-start-case
+	$(MAKE) leakage
+	$(MAKE) leakage-report
+	$(MAKE) leakage-report-case
+	$(MAKE) equiv EQUIV_NETLIST=$(LEAKAGE_RESULTS)/6_final.v EQUIV_DIR=$(BUILD)/equiv_leakage
+	$(MAKE) reports-leakage
 
 # The whole sign-off from a clean checkout, and the own checks on the same
 # layout
@@ -238,6 +268,31 @@ signoff: finish
 	$(MAKE) report-clocks
 	$(MAKE) report-design
 	signoff run signoff/$(TOP).toml $(SIGNOFF_ARGS)
+
+# Release 1.1 on the leakage variant, with its own views and reports
+views-leakage: leakage
+	$(MAKE) views VIEWS_LAYOUT=$(LEAKAGE_RESULTS) VIEWS_BUILD=$(BUILD)/views_leakage
+
+# The committed Liberty of release 1.1, for the maintainers to commit after a
+# rebuild. Its abstract and constraints are release 1.0's.
+views-leakage-update:
+	@for view in $(TOP)_ss.lib $(TOP)_ff.lib; do \
+		test -s $(BUILD)/views_leakage/$$view || { echo "FAIL views: $(BUILD)/views_leakage/$$view does not exist, run make views-leakage"; exit 1; }; \
+	done
+	mkdir -p views/leakage
+	cp $(BUILD)/views_leakage/$(TOP)_ss.lib $(BUILD)/views_leakage/$(TOP)_ff.lib views/leakage/
+
+reports-leakage: leakage
+	$(MAKE) report-clocks REPORT_DB=$(LEAKAGE_RESULTS)/6_final.odb REPORTS_BUILD=$(BUILD)/reports_leakage
+	$(MAKE) report-design REPORT_DB=$(LEAKAGE_RESULTS)/6_final.odb REPORTS_BUILD=$(BUILD)/reports_leakage
+
+signoff-leakage: leakage
+	$(MAKE) views-leakage
+	$(MAKE) fourstate NETLIST=$(LEAKAGE_RESULTS)/6_final.v
+	$(MAKE) scan-shift NETLIST=$(LEAKAGE_RESULTS)/6_final.v
+	$(MAKE) reports-leakage
+	$(MAKE) leakage-report
+	signoff run signoff/$(TOP)_leakage.toml $(SIGNOFF_ARGS)
 
 clean:
 	rm -rf $(STAMPS) $(SYNTH_DIR) $(FLOW_WORK) $(BUILD)/sim $(BUILD)/signoff-bench

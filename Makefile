@@ -106,7 +106,7 @@ include mk/views.mk
 include mk/pin_table.mk
 include mk/leakage_report.mk
 
-.PHONY: leakage views-leakage views-leakage-update reports-leakage signoff-leakage
+.PHONY: leakage views-leakage views-leakage-update reports-leakage signoff-leakage trunk-plan-leakage
 .PHONY: synth floorplan place cts grt route eco finish signoff early check-floorplan check-floorplan-case picture equiv equiv-case bench model unit ci clean trunk-plan trunk-plan-case pin-table pin-table-case views
 
 synth:
@@ -285,6 +285,12 @@ views-leakage-update:
 reports-leakage: leakage
 	$(MAKE) report-clocks REPORT_DB=$(LEAKAGE_RESULTS)/6_final.odb REPORTS_BUILD=$(BUILD)/reports_leakage
 	$(MAKE) report-design REPORT_DB=$(LEAKAGE_RESULTS)/6_final.odb REPORTS_BUILD=$(BUILD)/reports_leakage
+
+# Trunk plan tables of release 1.1, after its sign-off run, whose parasitics
+# they read
+trunk-plan-leakage: leakage
+	$(MAKE) trunk-plan LAYOUT=$(LEAKAGE_RESULTS) TRUNK_BUILD=$(BUILD)/trunk_plan_leakage \
+		TRUNK_PARASITICS=$(BUILD)/signoff/$(TOP)_leakage/parasitics TRUNK_TABLES=$(BUILD)/trunk_plan_leakage/tables.rst
 
 signoff-leakage: leakage
 	$(MAKE) views-leakage

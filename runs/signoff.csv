@@ -15,3 +15,19 @@ sarez_lto,setup_slack_ns,0.016498
 sarez_lto,synth_cells,97618
 sarez_lto,timed_endpoints,93356
 sarez_lto,wire_length_um,1.36927e+06
+sarez_lto_leakage,aspect_ratio,2.02478
+sarez_lto_leakage,bench_candidate_cycles,897
+sarez_lto_leakage,bench_list_cycles,43199
+sarez_lto_leakage,cell_area_um2,18049.7
+sarez_lto_leakage,core_area_um2,121707
+sarez_lto_leakage,die_area_um2,124934
+sarez_lto_leakage,excepted_endpoints,2664
+sarez_lto_leakage,exceptions,16
+sarez_lto_leakage,hold_slack_ns,0.003233
+sarez_lto_leakage,max_delays_ns,15.4621
+sarez_lto_leakage,period_ns,0.7092
+sarez_lto_leakage,power_mw,133.228
+sarez_lto_leakage,setup_slack_ns,0.010039
+sarez_lto_leakage,synth_cells,97618
+sarez_lto_leakage,timed_endpoints,93356
+sarez_lto_leakage,wire_length_um,1.36927e+06

@@ -1,22 +1,11 @@
-# Leakage recovery on the routed database of release 1.0
+# Leakage recovery on release 1.0's routed database, by threshold swaps
 #
-# Cells move to a higher threshold in the same footprint (SLVT to LVT, LVT
-# to RVT), one step at a time, where their setup slack at the slow corner
-# leaves room. The placement, the wires and the clock network stay as they
-# are: an equal footprint needs no new routing.
-#
-# Timing is read as sign-off reads setup: the slow corner alone, the
-# functional constraints (clock uncertainty, 5% derates early and late) and
-# release 1.0's parasitics as sign-off extracts them (flow/extract.tcl). The shift mode runs every clock at
-# 10 ns, so the functional mode bounds every swap; both modes are checked on
-# the result by their own sessions.
-#
-# A round takes every cell whose own estimated delay increase leaves its
-# worst path above the guard plus the round's margin, most leakage saved for
-# the slack used first. The paths that then fall below their guard give back
-# the swaps of that round that saved least for the slack they took, until
-# they meet it again. The margins fall from round to round, so that the
-# cheapest slack is spent first.
+# Setup is timed at SS alone in the functional mode, on release 1.0's wires
+# as sign-off extracts them (flow/extract.tcl). The shift mode runs every
+# clock at 10 ns and bounds nothing here, and hold and both modes are left to
+# the sign-off run. Each round swaps every cell that leaves room above the
+# guard plus the round's margin, then gives back the least worthwhile swaps
+# on the paths that fell below their guard.
 
 set flow_dir [file dirname [file normalize [info script]]]
 set project_dir [file dirname $flow_dir]

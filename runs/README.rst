@@ -129,6 +129,33 @@ global route was run.
      - not read
      - 0
      - 502.956 x 248.40 um die, 63.3%, 117,469 standard cells
+   * - Release 1.1, first attempt: threshold swaps timed on the flow's parasitics
+     - ``525152f`` (release 1.0's layout)
+     - leakage stage, sign-off's slack and electrical checks
+     - three setup misses, worst -11.6 ps (sign-off's slack check)
+     - -0.016
+     - not read
+     - not read
+     - 0
+     - SS leakage 1.205 of 3.160 mW, 3.23% SLVT
+   * - Release 1.1, second attempt: parasitics extracted as sign-off does
+     - ``525152f`` (release 1.0's layout)
+     - leakage stage, sign-off's slack and electrical checks
+     - met, worst setup +10.0 ps; 27 scan enable pins over the slew limit (worst 345.7 ps)
+     - 0
+     - +3.2
+     - not read
+     - 0
+     - SS leakage 1.169 of 3.160 mW, 2.97% SLVT
+   * - Release 1.1: cells without a timed output keep their threshold
+     - ``525152f`` (release 1.0's layout, flow at ``7ea90af``)
+     - leakage stage, whole sign-off
+     - met in both modes at both corners: worst setup +10.0 ps (sign-off's slack check)
+     - 0
+     - +3.2
+     - not read
+     - 0
+     - SS leakage 1.171 of 3.160 mW, 3.00% SLVT, 117,469 standard cells
 
 Rows from the first route on are timed on the routed database with
 propagated clocks and extracted parasitics, read in one session with both
@@ -138,4 +165,5 @@ Records: First synthesis and the engine count, Operand width of the solve
 engine, Placement of the trial netlist, Clock trees of the first full pass,
 First routing of the full design, Sign-off of the first full pass,
 Closure of the routed design, Sign-off of release 1.0, Mutant survivors of
-the top-level testbench, and Unknown values from an all-unknown start.
+the top-level testbench, Unknown values from an all-unknown start, and
+Leakage recovery of release 1.1.

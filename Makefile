@@ -105,8 +105,9 @@ include mk/trunk_plan.mk
 include mk/views.mk
 include mk/pin_table.mk
 include mk/leakage_report.mk
+include mk/spare_report.mk
 
-.PHONY: leakage views-leakage views-leakage-update reports-leakage signoff-leakage trunk-plan-leakage
+.PHONY: spares views-spares views-spares-update reports-spares leakage-report-spares trunk-plan-spares signoff-spares leakage views-leakage views-leakage-update reports-leakage signoff-leakage trunk-plan-leakage
 .PHONY: synth floorplan place cts grt route eco finish signoff early check-floorplan check-floorplan-case picture equiv equiv-case bench model unit ci clean trunk-plan trunk-plan-case pin-table pin-table-case views
 
 synth:
@@ -167,6 +168,51 @@ leakage: finish
 		cp $(RESULTS)/6_final.sdc $(LEAKAGE_RESULTS)/6_1_fill.sdc && \
 		cp $(RESULTS)/6_final.sdc $(LEAKAGE_RESULTS)/6_final.sdc && \
 		$(LEAKAGE_FLOW) do-6_report && $(LEAKAGE_FLOW) do-gds)
+
+# Release 1.2
+# The spare variant starts from release 1.1's final database. Spare groups
+# take fill sites, their tie nets are routed in a scratch session with every
+# other wire held, and only that wiring joins the layout, which is then
+# timed on OpenROAD's parasitics before the flow's final report and GDS.
+SPARES_RESULTS := $(FLOW_WORK)/results/asap7/$(TOP)/spares
+SPARES_REPORTS := $(FLOW_WORK)/reports/asap7/$(TOP)/spares
+SPARES_FLOW := $(FLOW) FLOW_VARIANT=spares
+SPARES_FILES := $(FLOW_CONFIG) $(addprefix flow/,spares.tcl spare_route.tcl spare_finish.tcl spare_timing.tcl extract.tcl layer_rc.tcl) \
+	scripts/spare_wires.py $(CONSTRAINTS)
+# The stage asks only for met setup at SS. The layout tool counts an output
+# budget from its reference register's early clock arrival where sign-off
+# takes the late one, which reads the bus outputs up to 30 ps worse (run
+# record Parasitics of the hand-off views), so the 10 ps target is sign-off's
+# to judge.
+SPARES_SETUP_GUARD_PS ?= 0.0
+
+spare_timing = $(SPARES_FLOW) run RUN_SCRIPT=$(abspath flow/spare_timing.tcl) RUN_LOG_NAME_STEM=6_0_timing_$(1)_$(2) \
+	SPARES_CORNER=$(1) SPARES_MODE=$(2) SPARES_SPEF=$(SPARES_RESULTS)/6_0_spares.spef SPARES_SETUP_GUARD_PS=$(SPARES_SETUP_GUARD_PS)
+
+spares: leakage
+	$(call when_changed,spares,$(STAMPS)/leakage $(SPARES_FILES), \
+		rm -rf $(foreach kind,results logs reports objects,$(FLOW_WORK)/$(kind)/asap7/$(TOP)/spares) && \
+		mkdir -p $(SPARES_RESULTS) $(SPARES_REPORTS) && \
+		$(SPARES_FLOW) run RUN_SCRIPT=$(abspath flow/spares.tcl) RUN_LOG_NAME_STEM=6_0_spares \
+			SPARES_START_DIR=$(LEAKAGE_RESULTS) && \
+		$(SPARES_FLOW) run RUN_SCRIPT=$(abspath flow/spare_route.tcl) RUN_LOG_NAME_STEM=6_0_route \
+			SPARES_ROUTE_DEF=$(SPARES_RESULTS)/6_0_spares.def SPARES_ROUTED_DEF=$(SPARES_RESULTS)/6_0_scratch.def \
+			SPARES_RELEASED=$(SPARES_REPORTS)/spare_released.csv && \
+		python3 scripts/spare_wires.py splice $(SPARES_RESULTS)/6_0_spares.def $(SPARES_RESULTS)/6_0_scratch.def \
+			$(SPARES_RESULTS)/6_0_spliced.def $(SPARES_REPORTS)/spare_released.csv && \
+		$(SPARES_FLOW) run RUN_SCRIPT=$(abspath flow/spare_finish.tcl) RUN_LOG_NAME_STEM=6_0_finish \
+			SPARES_SPLICED_DEF=$(SPARES_RESULTS)/6_0_spliced.def && \
+		$(SPARES_FLOW) run OPENROAD_EXE=$(EXTRACT_EXE) RUN_SCRIPT=$(abspath flow/extract.tcl) RUN_LOG_NAME_STEM=6_0_extract \
+			EXTRACT_DEF=$(SPARES_RESULTS)/6_0_spliced.def EXTRACT_SPEF=$(SPARES_RESULTS)/6_0_spares.spef && \
+		$(call spare_timing,SS,func) && $(call spare_timing,SS,shift) && \
+		$(call spare_timing,FF,func) && $(call spare_timing,FF,shift) && \
+		cp $(LEAKAGE_RESULTS)/6_final.sdc $(SPARES_RESULTS)/6_1_fill.sdc && \
+		cp $(LEAKAGE_RESULTS)/6_final.sdc $(SPARES_RESULTS)/6_final.sdc && \
+		$(SPARES_FLOW) do-6_report && $(SPARES_FLOW) do-gds && \
+		python3 scripts/spare_wires.py compare $(LEAKAGE_RESULTS)/6_final.def $(SPARES_RESULTS)/6_final.def \
+			$(SPARES_REPORTS)/spare_released.csv \
+			> $(SPARES_REPORTS)/wire_changes.txt || { cat $(SPARES_REPORTS)/wire_changes.txt; exit 1; }; \
+		tail -n 1 $(SPARES_REPORTS)/wire_changes.txt)
 
 $(PLACED_DEF): place
 	$(call when_changed,placed_def,$(STAMPS)/place, \
@@ -258,6 +304,12 @@ ci:
 	$(MAKE) leakage-report-case
 	$(MAKE) equiv EQUIV_NETLIST=$(LEAKAGE_RESULTS)/6_final.v EQUIV_DIR=$(BUILD)/equiv_leakage
 	$(MAKE) reports-leakage
+	$(MAKE) spares
+	$(MAKE) spare-report
+	$(MAKE) spare-report-case
+	$(MAKE) leakage-report-spares
+	$(MAKE) equiv EQUIV_NETLIST=$(SPARES_RESULTS)/6_final.v EQUIV_DIR=$(BUILD)/equiv_spares
+	$(MAKE) reports-spares
 
 # The whole sign-off from a clean checkout, and the own checks on the same
 # layout
@@ -297,8 +349,50 @@ signoff-leakage: leakage
 	$(MAKE) fourstate NETLIST=$(LEAKAGE_RESULTS)/6_final.v
 	$(MAKE) scan-shift NETLIST=$(LEAKAGE_RESULTS)/6_final.v
 	$(MAKE) reports-leakage
+	$(MAKE) spares
+	$(MAKE) spare-report
+	$(MAKE) spare-report-case
+	$(MAKE) leakage-report-spares
+	$(MAKE) equiv EQUIV_NETLIST=$(SPARES_RESULTS)/6_final.v EQUIV_DIR=$(BUILD)/equiv_spares
+	$(MAKE) reports-spares
 	$(MAKE) leakage-report
 	signoff run signoff/$(TOP)_leakage.toml $(SIGNOFF_ARGS)
+
+# Release 1.2 on the spare variant. Its views carry the parasitics that
+# OpenROAD extracts from the final DEF, as sign-off times them.
+views-spares: spares
+	$(MAKE) views VIEWS_LAYOUT=$(SPARES_RESULTS) VIEWS_BUILD=$(BUILD)/views_spares VIEWS_PARASITICS=extracted
+
+# The committed Liberty of release 1.2, for the maintainers to commit after a
+# rebuild. Its abstract is release 1.0's.
+views-spares-update:
+	@for view in $(TOP)_ss.lib $(TOP)_ff.lib $(TOP)_func.sdc $(TOP)_shift.sdc; do \
+		test -s $(BUILD)/views_spares/$$view || { echo "FAIL views: $(BUILD)/views_spares/$$view does not exist, run make views-spares"; exit 1; }; \
+	done
+	mkdir -p views/spares
+	cp $(addprefix $(BUILD)/views_spares/,$(TOP)_ss.lib $(TOP)_ff.lib $(TOP)_func.sdc $(TOP)_shift.sdc) views/spares/
+
+reports-spares: spares
+	$(MAKE) report-clocks REPORT_DB=$(SPARES_RESULTS)/6_final.odb REPORTS_BUILD=$(BUILD)/reports_spares
+	$(MAKE) report-design REPORT_DB=$(SPARES_RESULTS)/6_final.odb REPORTS_BUILD=$(BUILD)/reports_spares
+
+# Leakage of release 1.2 against release 1.1, in one run
+leakage-report-spares: spares
+	@mkdir -p $(BUILD)/reports
+	@$(call leakage_report,$(LEAKAGE_RESULTS)/6_final.def,$(SPARES_RESULTS)/6_final.def,$(BUILD)/reports/leakage_spares.txt) --spares
+
+trunk-plan-spares: spares
+	$(MAKE) trunk-plan LAYOUT=$(SPARES_RESULTS) TRUNK_BUILD=$(BUILD)/trunk_plan_spares \
+		TRUNK_PARASITICS=$(BUILD)/signoff/$(TOP)_spares/parasitics TRUNK_TABLES=$(BUILD)/trunk_plan_spares/tables.rst
+
+signoff-spares: spares
+	$(MAKE) views-spares
+	$(MAKE) fourstate NETLIST=$(SPARES_RESULTS)/6_final.v
+	$(MAKE) scan-shift NETLIST=$(SPARES_RESULTS)/6_final.v
+	$(MAKE) reports-spares
+	$(MAKE) leakage-report-spares
+	$(MAKE) spare-report
+	signoff run signoff/$(TOP)_spares.toml $(SIGNOFF_ARGS)
 
 clean:
 	rm -rf $(STAMPS) $(SYNTH_DIR) $(FLOW_WORK) $(BUILD)/sim $(BUILD)/signoff-bench

@@ -20,6 +20,11 @@ CLASSES = (("SLVT", "_SL"), ("LVT", "_L"), ("RVT", "_R"))
 PHYSICAL_LEF_CLASSES = ("CORE SPACER", "CORE WELLTAP", "ENDCAP")
 MACRO_LEF_CLASSES = ("BLOCK",)
 RELEASES = ("release 1.0", "release 1.1")
+
+# Release 1.2 against release 1.1: spare cells are added in fill sites
+SPARE_LEAKAGE_SS_RATIO = 1.02
+SPARE_RELEASES = ("release 1.1", "release 1.2")
+SPARE_PREFIX = "spare_"
 POWER_PREFIXES = {"": 1.0, "m": 1e-3, "u": 1e-6, "n": 1e-9, "p": 1e-12, "f": 1e-15}
 
 
@@ -409,7 +414,13 @@ def main():
         parser.add_argument(f"--{corner.lower()}", nargs="+", required=True, help=f"Liberty files at {corner}")
     parser.add_argument("--lef", nargs="+", required=True, help="cell and macro LEF, for taps, fillers and macros")
     parser.add_argument("--output", required=True, help="copy of the report")
+    parser.add_argument("--spares", action="store_true",
+                        help="the new DEF adds spare cells in fill sites (release 1.2 against release 1.1)")
     arguments = parser.parse_args()
+    global RELEASES, LEAKAGE_SS_RATIO
+    if arguments.spares:
+        RELEASES = SPARE_RELEASES
+        LEAKAGE_SS_RATIO = SPARE_LEAKAGE_SS_RATIO
 
     os.makedirs(os.path.dirname(os.path.abspath(arguments.output)), exist_ok=True)
     report = open(arguments.output, "w")
@@ -500,6 +511,19 @@ def main():
                       in sorted(changes.items(), key=lambda item: -item[1])) or "none"
     detail = (f"{len(layouts[0])} components in {RELEASES[0]}, {len(layouts[1])} in {RELEASES[1]}, "
               f"{sum(changes.values())} masters changed in their threshold only ({steps})")
+    if arguments.spares:
+        def physical(components, name):
+            return any(lef_classes.get(components[name][0], "").startswith(kind) for kind in PHYSICAL_LEF_CLASSES)
+        spares = [name for name in added if name.startswith(SPARE_PREFIX)]
+        fill_added = [name for name in added if not name.startswith(SPARE_PREFIX) and physical(layouts[1], name)]
+        fill_removed = [name for name in missing if physical(layouts[0], name)]
+        detail += (f", {len(spares)} spare cells added, {len(fill_removed)} fill cells removed and "
+                   f"{len(fill_added)} added")
+        missing = [name for name in missing if name not in set(fill_removed)]
+        added = [name for name in added if name not in set(spares) and name not in set(fill_added)]
+        new_spares = sum(1 for name in spares if not physical(layouts[1], name))
+        say(f"Spare cells in {RELEASES[1]}: {new_spares}")
+        say("")
     if missing or added or len(resized) > RESIZED_COMPONENTS:
         examples = [f"{name} is {before}, then {after}" for name, before, after in resized[:3]]
         examples += [f"{name} only in {RELEASES[0]}" for name in missing[:3]]

@@ -522,7 +522,7 @@ def main():
         missing = [name for name in missing if name not in set(fill_removed)]
         added = [name for name in added if name not in set(spares) and name not in set(fill_added)]
         new_spares = sum(1 for name in spares if not physical(layouts[1], name))
-        say(f"Spare cells in {RELEASES[1]}: {new_spares}")
+        say(f"Spare and tie cells in {RELEASES[1]}: {new_spares}")
         say("")
     if missing or added or len(resized) > RESIZED_COMPONENTS:
         examples = [f"{name} is {before}, then {after}" for name, before, after in resized[:3]]

@@ -185,10 +185,11 @@ text = ["if (low_entry < stage[7].col) begin"]
 reason = "in a column's first round the W words lie below its M word, so their lower entry is always below the column and only the upper entry can reach it"
 
 # Hand-off views, committed beside the ones that make views-spares builds.
-# The abstract is release 1.0's; the timing models and constraints are
-# release 1.2's own, on the parasitics that OpenROAD extracts.
+# The timing models and constraints are on the parasitics that OpenROAD
+# extracts. The abstract holds release 1.0's pins, shapes and obstructions,
+# with the supply pins in another place in the file.
 [[rebuilt]]
-committed = "views/sarez_lto.lef"
+committed = "views/spares/sarez_lto.lef"
 built = "build/views_spares/sarez_lto.lef"
 
 [[rebuilt]]

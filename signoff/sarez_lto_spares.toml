@@ -109,6 +109,8 @@ gds = "$layout/6_final.gds"
 [frozen]
 start = "build/flow/results/asap7/sarez_lto/leakage/6_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree", "logic"]
+except = ["spare_*"]
+reason = "spare cells added in fill sites, inputs on their group's tie net and outputs open; the spare flops and clock gates have their clock pins tied, so they are no sinks of the clock trees and drive no logic"
 
 # Scan
 [[inserted]]

@@ -431,12 +431,25 @@ by their checksums.
    * - SPEF
      - ``build/views/sarez_lto_ss.spef``, ``build/views/sarez_lto_ff.spef``
      - Parasitics for SS and FF. The kit has one set of extraction rules,
-       so both are the flow's one extraction.
+       so both files are equal. In releases 1.0 and 1.1 they are the layout
+       tool's own extraction; from release 1.2 they are OpenROAD's, as
+       sign-off extracts (below).
    * - SDC
      - ``views/sarez_lto_func.sdc``, ``views/sarez_lto_shift.sdc``
      - The constraints of each mode in one file, with the clocks propagated
        and each port budget referred to the clock pin of a register at the
        mean arrival
+
+The SPEF and Liberty views of releases 1.0 and 1.1 rest on the layout
+tool's extraction, which gives some long nets less delay than the parasitics
+that sign-off times. Built on sign-off's parasitics, release 1.1's models
+change by up to 20 ps in clock-to-output (``lane_preset_taps[251]`` at SS)
+and 16.6 ps in setup (``scan_in[1]`` at FF), and the ``rx_data_out`` paths
+read 12 ps less setup slack at SS (run record Parasitics of the hand-off
+views). Integrators should take the views of release 1.2
+(``views/spares/``, ``make views-spares``), which are characterised on
+OpenROAD's extraction of the final DEF (``VIEWS_PARASITICS=extracted``), a
+session a corner.
 
 Each Liberty view is written in a session that loads only its own corner,
 because a session with both corners loaded gives the fast view the slow

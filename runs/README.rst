@@ -157,6 +157,34 @@ global route was run.
      - 0
      - SS leakage 1.171 of 3.160 mW, 3.00% SLVT, 117,469 standard cells
 
+   * - Release 1.2, first spare build: groups in free sites, tie nets routed with every other wire held
+     - ``525152f`` (release 1.1's layout)
+     - spare stage, scratch route
+     - not timed
+     - not timed
+     - not timed
+     - 0
+     - 74 input pins with no access point under held second-metal wires
+     - 161 groups, 2,864 spare cells
+   * - Release 1.2: inputs placed under free second-metal tracks
+     - ``525152f`` (release 1.1's layout)
+     - spare stage, scratch route
+     - not timed
+     - not timed
+     - not timed
+     - 0
+     - 334 violations left, 249 shorts of held wires with the spares' own second-metal shapes
+     - 161 groups, 2,864 spare cells
+   * - Release 1.2: spares' second-metal shapes kept clear of wires, three groups in the bus column's centre routed with their neighbours
+     - ``525152f`` (release 1.1's layout, flow at ``79f4567``)
+     - spare stage, own timing on OpenROAD's parasitics
+     - met; worst +8.85 ps at ``rx_data_out[714]`` in the layout tool's reading of the output budget, +10.00 ps at the engine multiplier
+     - 0
+     - +3.22
+     - 0
+     - 0 (scratch route)
+     - 158 groups, 2,824 spare cells, largest distance 26.9 um
+
 Rows from the first route on are timed on the routed database with
 propagated clocks and extracted parasitics, read in one session with both
 corners loaded, except where a whole sign-off run is named.
@@ -165,5 +193,6 @@ Records: First synthesis and the engine count, Operand width of the solve
 engine, Placement of the trial netlist, Clock trees of the first full pass,
 First routing of the full design, Sign-off of the first full pass,
 Closure of the routed design, Sign-off of release 1.0, Mutant survivors of
-the top-level testbench, Unknown values from an all-unknown start, and
-Leakage recovery of release 1.1.
+the top-level testbench, Unknown values from an all-unknown start,
+Leakage recovery of release 1.1, Parasitics of the hand-off views, and Spare
+cells of release 1.2.

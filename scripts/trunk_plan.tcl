@@ -271,10 +271,16 @@ foreach clock [all_clocks] {
 # Arrival at every sink
 # The midpoint of the early and late arrival, from the port's clock edge, as
 # the clock report takes it. A sink's region is the root of its leaf tree.
+# A spare flop's clock pin is on its group's tie net until an ECO uses it.
 set unclocked 0
 set unrooted 0
+set tied 0
 foreach sink [clock_sinks] {
     lassign $sink pin iterm instance kind
+    if {[string match spare_*_tie [[$iterm getNet] getName]]} {
+        incr tied
+        continue
+    }
     set clocks [get_property $pin clocks]
     if {[llength $clocks] != 1} {
         incr unclocked
@@ -303,6 +309,7 @@ foreach sink [clock_sinks] {
 }
 record unclocked $unclocked
 record unrooted $unrooted
+record tied $tied
 
 # Regional gates
 # The enable comes from the retiming flop beside the gate, through buffers or

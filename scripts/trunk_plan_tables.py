@@ -242,8 +242,10 @@ class Plan:
         unclocked = [int(self.corners[corner].get("unclocked", [["-1"]])[0][0]) for corner in figures]
         unrooted = [int(self.corners[corner].get("unrooted", [["-1"]])[0][0]) for corner in figures]
         self.result("sinks_traced", unclocked == [0, 0] and unrooted == [0, 0],
-                    "register clock pins with no single clock %s, outside every tree %s (SS, FF)"
-                    % (unclocked, unrooted))
+                    "register clock pins with no single clock %s, outside every tree %s (SS, FF); "
+                    "spare flops' clock pins on a tie net, left out: %s"
+                    % (unclocked, unrooted,
+                       [int(self.corners[corner].get("tied", [["0"]])[0][0]) for corner in figures]))
 
         def cells(corner, values):
             low, mean, high = spread(values)

@@ -310,6 +310,8 @@ ci:
 	$(MAKE) leakage-report-spares
 	$(MAKE) equiv EQUIV_NETLIST=$(SPARES_RESULTS)/6_final.v EQUIV_DIR=$(BUILD)/equiv_spares
 	$(MAKE) reports-spares
+	$(MAKE) scan-shift NETLIST=$(SPARES_RESULTS)/6_final.v SCAN_SPARES=spare_ SCAN_DIR=$(BUILD)/netsim/scan_shift_spares
+	$(MAKE) scan-shift-spares-case NETLIST=$(SPARES_RESULTS)/6_final.v
 
 # The whole sign-off from a clean checkout, and the own checks on the same
 # layout
@@ -388,7 +390,7 @@ trunk-plan-spares: spares
 signoff-spares: spares
 	$(MAKE) views-spares
 	$(MAKE) fourstate NETLIST=$(SPARES_RESULTS)/6_final.v
-	$(MAKE) scan-shift NETLIST=$(SPARES_RESULTS)/6_final.v
+	$(MAKE) scan-shift NETLIST=$(SPARES_RESULTS)/6_final.v SCAN_SPARES=spare_
 	$(MAKE) reports-spares
 	$(MAKE) leakage-report-spares
 	$(MAKE) spare-report

@@ -5,7 +5,7 @@ NETLIST ?=
 SIM_MODELS := $(sort $(wildcard sim/*.sv))
 CELL_MODELS = $(NETSIM_DIR)/cells/cells.v
 
-.PHONY: fourstate fourstate-case scan-shift scan-shift-case
+.PHONY: fourstate fourstate-case scan-shift scan-shift-case scan-shift-spares-case
 
 # Gate-level models of the kit's cells in all three Vt flavours. The clock
 # gate and the SRAMs take the project's own models.
@@ -54,6 +54,10 @@ fourstate-case:
 # Scan shift through every chain. Without NETLIST the netlist is written
 # from the placed database, whose chains are already stitched.
 SCAN_DIR ?= $(NETSIM_DIR)/scan_shift
+# Spare flops (release 1.2) stand on no chain: name their prefix, and the
+# trace passes them only if every input is on a tie cell's net and no output
+# is read.
+SCAN_SPARES ?=
 SCAN_PLACED = $(NETSIM_DIR)/scan_shift_netlist/placed.v
 scan_netlist = $(or $(NETLIST),$(SCAN_PLACED))
 scan_models = $(CELL_MODELS) $(SIM_MODELS)
@@ -74,6 +78,7 @@ scan-shift: $(CELL_MODELS)
 	@echo "scan-shift: $(scan_netlist)"
 	@python3 scripts/scan_shift/scan_chains.py --netlist $(scan_netlist) --models $(scan_models) \
 		--chains constraints/scan_chains.tcl trace --parameters $(SCAN_DIR)/chains.svh \
+		$(if $(SCAN_SPARES),--spares $(SCAN_SPARES)) \
 		|| { echo "SCAN_SHIFT FAIL: the chains could not be traced"; exit 1; }
 	@printf '%s\n' $(abspath $(scan_netlist)) $(scan_models) +incdir+$(SCAN_DIR) \
 		scripts/scan_shift/scan_shift_tb.sv > $(SCAN_DIR)/files.f
@@ -99,3 +104,14 @@ scan-shift-case: $(CELL_MODELS)
 		> $(SCAN_CASE_DIR)/cut.log 2>&1
 	grep -x 'scan_chains: chain 9: an input of .* is tied to 1.b0' $(SCAN_CASE_DIR)/cut.log
 	grep -x 'SCAN_SHIFT FAIL: the chains could not be traced' $(SCAN_CASE_DIR)/cut.log
+
+# The spare flops' exception must fail on a copy of the spares netlist with
+# one spare flop's D input joined to a chain flop's output.
+scan-shift-spares-case: $(CELL_MODELS)
+	@test -n "$(NETLIST)" || { echo "SCAN_SHIFT FAIL: give NETLIST, a netlist with spare flops"; exit 1; }
+	@mkdir -p $(SCAN_CASE_DIR)
+	python3 scripts/scan_shift/scan_chains.py --netlist $(NETLIST) --models $(scan_models) \
+		--chains constraints/scan_chains.tcl break --untie-spare spare_ --output $(SCAN_CASE_DIR)/untied.v
+	! $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory scan-shift NETLIST=$(SCAN_CASE_DIR)/untied.v \
+		SCAN_DIR=$(SCAN_CASE_DIR)/untied SCAN_SPARES=spare_ > $(SCAN_CASE_DIR)/untied.log 2>&1
+	grep -x 'scan_chains: spare flop spare_[a-z0-9_]*: input D is on .*, not on a tie cell' $(SCAN_CASE_DIR)/untied.log

@@ -131,18 +131,49 @@ def parse_statement(statement, ports, instances, assigns):
     instances.append((cell, name, pins))
 
 
-def output_pins(model_files):
-    """Output pin names of every module in the model files."""
+def output_pins(model_files, direction="output"):
+    """Output (or input) pin names of every module in the model files."""
     outputs = {}
     for path in model_files:
         text = COMMENT.sub(" ", pathlib.Path(path).read_text())
         for module in re.finditer(r"\bmodule\s+(\w+)(.*?)\bendmodule\b", text, re.S):
             names = set()
-            for declaration in re.finditer(r"\boutput\b([^;()]*)", module.group(2)):
+            for declaration in re.finditer(r"\b" + direction + r"\b([^;()]*)", module.group(2)):
                 words = re.sub(r"\[[^\]]*\]", " ", declaration.group(1)).replace(",", " ").split()
                 names.update(word for word in words if word not in ("logic", "reg", "wire", "signed"))
             outputs[module.group(1)] = names
     return outputs
+
+
+def spare_problems(instances, ports, outputs, inputs, names):
+    """Why each named spare flop is not a spare: every input must be on a tie
+    cell's net and no output may drive a cell or a port."""
+    drivers = {}
+    readers = set()
+    for cell, name, pins in instances:
+        for pin, net in pins.items():
+            if net is None or net.startswith("const:"):
+                continue
+            if pin in outputs.get(cell, ()):
+                drivers[net] = cell
+            else:
+                readers.add(net)
+    wanted = set(names)
+    problems = []
+    for cell, name, pins in instances:
+        if name not in wanted:
+            continue
+        for pin in sorted(inputs.get(cell, ())):
+            net = pins.get(pin)
+            if net is None:
+                problems.append(f"spare flop {name}: input {pin} is open")
+            elif not net.startswith("const:") and not drivers.get(net, "").startswith("TIE"):
+                problems.append(f"spare flop {name}: input {pin} is on {net}, not on a tie cell")
+        for pin in sorted(outputs.get(cell, ())):
+            net = pins.get(pin)
+            if net is not None and (net in readers or net in ports):
+                problems.append(f"spare flop {name}: output {pin} drives {net}")
+    return problems
 
 
 def chain_domains(path):
@@ -249,6 +280,14 @@ def trace_command(args):
     chains, unchained, plain_flops = trace_chains(ports, instances, assigns, outputs, len(domains))
 
     problems = []
+    if args.spares:
+        spares = [name for name in unchained + plain_flops if name.startswith(args.spares)]
+        inputs = output_pins(args.models, "input")
+        problems.extend(spare_problems(instances, ports, outputs, inputs, spares))
+        unchained = [name for name in unchained if not name.startswith(args.spares)]
+        plain_flops = [name for name in plain_flops if not name.startswith(args.spares)]
+        print(f"{len(spares)} spare flops ({args.spares}*) on no chain, each input on a tie cell's net "
+              f"and no output read" if not problems else f"{len(spares)} spare flops ({args.spares}*) checked")
     for chain in chains:
         state = chain["problem"] or "traced"
         print(f"chain {chain['chain']:2d} {domains[chain['chain']]:8s} {len(chain['flops']):5d} flops, "
@@ -288,6 +327,14 @@ def break_command(args):
         text = reconnect(text, names[0], "CLK", pins[names[0]]["CLK"], escape(pins[names[1]]["CLK"]))
         text = reconnect(text, names[1], "CLK", pins[names[1]]["CLK"], escape(pins[names[0]]["CLK"]))
         print(f"swapped the clocks of {names[0]} (chain {first}) and {names[1]} (chain {second})")
+    elif args.untie_spare:
+        spare = next((name for cell, name, _ in instances
+                      if name.startswith(args.untie_spare) and re.match(r"(SDF|DFF)", cell)), None)
+        if spare is None or not chains[0]["flops"]:
+            raise NetlistError(f"no spare flop {args.untie_spare}* or chain 0 not traced")
+        flop = chains[0]["flops"][len(chains[0]["flops"]) // 2]
+        text = reconnect(text, spare, "D", pins[spare]["D"], escape(pins[flop]["QN"]))
+        print(f"joined the D input of spare flop {spare} to {pins[flop]['QN']}, the output of {flop} (chain 0)")
     else:
         flops = chains[args.cut]["flops"]
         if not flops:
@@ -323,10 +370,14 @@ def main():
     commands = parser.add_subparsers(dest="command", required=True)
     trace = commands.add_parser("trace")
     trace.add_argument("--parameters", required=True, type=pathlib.Path)
+    trace.add_argument("--spares", metavar="PREFIX",
+                       help="flops named so may stand on no chain if every input is tied and no output is read")
     broken = commands.add_parser("break")
     damage = broken.add_mutually_exclusive_group(required=True)
     damage.add_argument("--swap-clocks", nargs=2, type=int, metavar="CHAIN")
     damage.add_argument("--cut", type=int, metavar="CHAIN")
+    damage.add_argument("--untie-spare", metavar="PREFIX",
+                        help="join the D input of the first spare flop to a chain flop's output")
     broken.add_argument("--output", required=True)
     args = parser.parse_args()
     try:

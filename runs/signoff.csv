@@ -31,3 +31,19 @@ sarez_lto_leakage,setup_slack_ns,0.010039
 sarez_lto_leakage,synth_cells,97618
 sarez_lto_leakage,timed_endpoints,93356
 sarez_lto_leakage,wire_length_um,1.36927e+06
+sarez_lto_spares,aspect_ratio,2.02478
+sarez_lto_spares,bench_candidate_cycles,897
+sarez_lto_spares,bench_list_cycles,43199
+sarez_lto_spares,cell_area_um2,18438.4
+sarez_lto_spares,core_area_um2,121707
+sarez_lto_spares,die_area_um2,124934
+sarez_lto_spares,excepted_endpoints,2664
+sarez_lto_spares,exceptions,16
+sarez_lto_spares,hold_slack_ns,0.003216
+sarez_lto_spares,max_delays_ns,15.4621
+sarez_lto_spares,period_ns,0.7092
+sarez_lto_spares,power_mw,133.234
+sarez_lto_spares,setup_slack_ns,0.009829
+sarez_lto_spares,synth_cells,97618
+sarez_lto_spares,timed_endpoints,93356
+sarez_lto_spares,wire_length_um,1.37106e+06

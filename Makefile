@@ -107,7 +107,7 @@ include mk/pin_table.mk
 include mk/leakage_report.mk
 include mk/spare_report.mk
 
-.PHONY: spares views-spares views-spares-update reports-spares leakage-report-spares trunk-plan-spares signoff-spares leakage views-leakage views-leakage-update reports-leakage signoff-leakage trunk-plan-leakage
+.PHONY: path-compare-spares spares views-spares views-spares-update reports-spares leakage-report-spares trunk-plan-spares signoff-spares leakage views-leakage views-leakage-update reports-leakage signoff-leakage trunk-plan-leakage
 .PHONY: synth floorplan place cts grt route eco finish signoff early check-floorplan check-floorplan-case picture equiv equiv-case bench model unit ci clean trunk-plan trunk-plan-case pin-table pin-table-case views
 
 synth:
@@ -386,6 +386,25 @@ leakage-report-spares: spares
 trunk-plan-spares: spares
 	$(MAKE) trunk-plan LAYOUT=$(SPARES_RESULTS) TRUNK_BUILD=$(BUILD)/trunk_plan_spares \
 		TRUNK_PARASITICS=$(BUILD)/signoff/$(TOP)_spares/parasitics TRUNK_TABLES=$(BUILD)/trunk_plan_spares/tables.rst
+
+# The two worst setup paths of release 1.2's record run, timed on release
+# 1.1's and release 1.2's layouts with each one's sign-off parasitics (run
+# record Spare cells of release 1.2, Sign-off)
+PATH_SPEF_11 ?= $(BUILD)/signoff/sarez_lto_leakage/parasitics/SS.spef
+PATH_SPEF_12 ?= $(BUILD)/signoff/sarez_lto_spares/parasitics/SS.spef
+PATH_PAIRS ?= u_corr.entry[53][22]?_DFF_P_/CLK u_corr.entry[53][32]?_DFF_P_/D \
+	engine[0].u_engine.lanes[3].u_datapath.u_hi_mult.operand[7]?_DFF_P_/CLK \
+	engine[0].u_engine.lanes[3].u_datapath.u_hi_mult.sum_q[22]?_DFF_P_/D
+PATH_DIR = $(BUILD)/path_compare
+path_compare = $(SPARES_FLOW) run RUN_SCRIPT=$(abspath flow/path_compare.tcl) RUN_LOG_NAME_STEM=path_compare_$(1) \
+	PATH_DB=$(2) PATH_SPEF=$(abspath $(3)) PATH_PAIRS='$(PATH_PAIRS)' > $(PATH_DIR)/$(1).log 2>&1 \
+	|| { grep FAIL $(PATH_DIR)/$(1).log; exit 1; }
+
+path-compare-spares:
+	mkdir -p $(PATH_DIR)
+	$(call path_compare,release_1_1,$(LEAKAGE_RESULTS)/6_final.odb,$(PATH_SPEF_11))
+	$(call path_compare,release_1_2,$(SPARES_RESULTS)/6_final.odb,$(PATH_SPEF_12))
+	grep -h '^path_compare:' $(PATH_DIR)/release_1_1.log $(PATH_DIR)/release_1_2.log
 
 signoff-spares: spares
 	$(MAKE) views-spares

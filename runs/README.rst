@@ -184,6 +184,15 @@ global route was run.
      - 0
      - 0 (scratch route)
      - 158 groups, 2,824 spare cells, largest distance 26.9 um
+   * - Release 1.2: record run from a clean checkout
+     - ``525152f`` (release 1.1's layout, flow at ``adafb92``)
+     - spare stage, whole sign-off with ``--record``
+     - met in both modes at both corners: worst setup +9.8 ps at ``u_corr.entry[53][32]`` (sign-off's slack check), 0.17 ps short of the release's +10 ps target
+     - 0
+     - +3.22
+     - not read
+     - 0 (DRC deck and LVS pass)
+     - 158 groups, 2,824 spare cells, 120,451 standard cells
 
 Rows from the first route on are timed on the routed database with
 propagated clocks and extracted parasitics, read in one session with both

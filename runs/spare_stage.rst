@@ -202,6 +202,114 @@ because the second-metal shapes were kept in bins of a micron of x over the
 whole core height. Square bins of a micron brought the stage's placement
 step to 74 s.
 
+Sign-off of release 1.2
+-----------------------
+
+The record run was made from a clean clone of ``adafb92``. Its build folder
+began empty at ``2af3f4f``, where ``make signoff-spares`` built the flow from
+synthesis to release 1.2's GDS and then stopped in the scan shift: the chain
+trace counted the 316 spare flops as flops on no chain. ``adafb92`` lets the
+trace pass spare flops (``SCAN_SPARES=spare_``) only with every input on a
+tie cell's net and no output read, with a case that must fail (a spare
+flop's D input joined to a chain flop's output); it changes no input of the
+flow's stages, so ``make`` kept their results and rebuilt the views. The
+whole sign-off run then took 6,591 s on 15 cores (``-j 8``), beside the
+build of the release run's clone:
+
+::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  rebuilt      6 of 6 items passed, 9 s
+    PASS  equiv        6 of 6 items passed, 435 s
+    PASS  frozen       8 of 8 items passed, 622 s
+            note: clock_tree: frozen.except allows 454 changes
+            note: logic: frozen.except allows 316 changes
+    PASS  slack        36 of 36 items passed, 951 s
+    PASS  power        5 of 5 items passed, 1502 s
+    PASS  ir           2 of 2 items passed, 2588 s
+    PASS  mutants      2 of 2 items passed, 4415 s
+    PASS  drc          3 of 3 items passed, 4710 s
+    PASS  sdc          22 of 22 items passed, 6591 s
+    N/A   record       16 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS sarez_lto_spares: 30 passed; not applicable: antenna, levels, faults, record
+
+The constraint audits decided the length: ``func`` at SS ran 93 min 54 s
+and ``shift`` at SS 84 min 8 s (from the audits' script and table files),
+against 52 and 48 minutes for release 1.0.
+
+.. list-table:: Figures of the record run (``report.json``) beside release 1.1's record
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.1
+     - Release 1.2
+   * - Worst setup at SS, func / shift
+     - +10.04 ps / -
+     - +9.83 ps / +6,353 ps
+   * - Worst hold at FF
+     - +3.23 ps
+     - +3.22 ps
+   * - ``power_mw`` (workload at TT)
+     - 133.228 mW
+     - 133.234 mW (+0.005%)
+   * - ``leakage_power_mw``
+     - 2.819 mW
+     - 2.819 mW
+   * - IR drop, worst rail
+     - not in the record
+     - 15.63 mV (2.23%)
+   * - Clock slew at register pins
+     - not in the record
+     - 46.0 ps
+   * - ``cells_added``, ``removed``, ``resized``, ``moved`` against release 1.1
+     - 
+     - 2,982, 0, 0, 0
+   * - ``nets_rerouted`` against release 1.1
+     - 
+     - 435
+   * - Wire length
+     - 1,369,270 um
+     - 1,371,059 um (+0.13%)
+
+Release 1.1's figures are its rows in ``runs/signoff.csv``, and its
+``leakage_power_mw`` is from its record run's report. The worst setup
+path is in the correlator, from ``u_corr.entry[53][22]`` through a chain of
+ten OR2x2 to ``u_corr.entry[53][32]`` (+9.8 ps), and the engine multiplier
+follows at +9.9 ps. ``make path-compare-spares`` times both paths on release
+1.1's and release 1.2's layouts, each with its own sign-off parasitics, in
+one OpenROAD session each with sign-off's SDC (its slacks match sign-off's
+to 0.05 ps):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Release 1.1
+     - Release 1.2
+   * - ``u_corr.entry[53][22]`` to ``u_corr.entry[53][32]``
+     - +10.22 ps
+     - +9.78 ps
+   * - ``lanes[3].u_hi_mult.operand[7]`` to ``sum_q[22]``
+     - +10.06 ps
+     - +9.89 ps
+
+On the correlator path the launching flop's output net carries 0.025 fF more
+(2.7475 to 2.7725 fF) and the first OR gate's output 0.017 fF more, which
+costs 0.37 ps, and the launching clock comes 0.13 ps later than the
+capturing one's 0.08 ps. Group ``c171r100`` stands 2.0 um from the launching
+flop, and its tie net runs beside those nets. No cell or net of the path
+changed its wiring. So the spares cost the two worst paths 0.44 and 0.17 ps
+through coupling, and release 1.2 misses its +10 ps setup target by 0.17 ps
+(the target falls back to release 1.1's value only where that was below 10
+ps, and release 1.1 had +10.04). A later build can keep the tie nets of
+groups within a few microns of paths with less than 12 ps of setup slack off
+the tracks beside their nets, or move those groups a lattice step away.
+Neither was tried here, since each needs the record and release runs again.
+
+The trunk plan's idle power rises in the same way: 49.1010 to 49.1054 mW at
+TT (``build/trunk_plan_*/idle.txt``), 0.0040 mW of it switching on wires
+with more coupling and 0.0004 mW the spares' leakage.
+
 What the stage left out
 -----------------------
 

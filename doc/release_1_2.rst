@@ -68,11 +68,11 @@ excepted:
    * - ``nets_rerouted``
      - 435 (the 158 new tie nets and the 277 rewired nets)
 
-The check passed (8 of 8) in the record run. The figures are from an
-earlier run of the frozen check alone on the same DEFs, before the spare
-cells were excepted, which failed only on the spares' flops and clock gates
-(``clock_tree``, 454 added cells, and ``logic``, 316 added flops). The
-comparison does not count the fill cells that the spares replaced.
+The check passed (8 of 8) in the record run, with these figures. Its
+``except`` entry for ``spare_*`` allows 454 changes in ``clock_tree`` (the
+spare flops and clock gates) and 316 in ``logic`` (the spare flops); an
+earlier run of the check alone, before the entry, failed on those alone.
+The comparison does not count the fill cells that the spares replaced.
 
 What the integrator replaces
 ----------------------------
@@ -164,18 +164,23 @@ run compares the committed files in ``views/spares/`` with the rebuild
      - 215,506,033
      - ``ea207d638e195836cfe63a21b045d40586d932293ed5da3c397a15d8c93b0730``
 
-The checksums are those of the working build on which the record run ran.
-The GDS records its dates, so its checksum holds for one build only. Both
+The checksums are those of the working build. The record run's clean
+checkout rebuilt the same final DEF and every view with the same checksum
+but the GDS, which records its dates, so its checksum holds for one build
+only. Both
 SPEF files are one extraction, written with an empty date.
 
 Verdict
 -------
 
-Release 1.2 is not yet signed off. Its whole sign-off run with ``--record
--j 8`` was started in the working checkout at ``daf0d42`` and had passed
-every check that had ended (23 checks, slack 36 of 36, frozen 8 of 8,
-rebuilt 6 of 6) when this note was written. The run with ``--release`` from
-a clean checkout is still to be made.
+The whole sign-off run of ``signoff/sarez_lto_spares.toml`` with ``--record
+-j 8`` from a clean checkout of ``adafb92`` ended in SIGNOFF PASS (30 checks
+passed, lock included; antenna, levels and faults not applicable) and wrote
+its rows of ``runs/signoff.csv``. The run with ``--release`` from a clean
+checkout of ``24cdbb7`` is ended in SIGNOFF PASS (31 checks passed, the record check 18 of 18 passed, nothing open). Two of the release's own targets
+are missed by small amounts: worst setup at SS is +9.83 ps against +10 ps,
+and the trunk plan's idle power is 49.1054 mW against release 1.1's 49.1010
+mW (run record Spare cells of release 1.2, Sign-off).
 
 Figures
 -------
@@ -186,24 +191,39 @@ Figures
    * - Figure
      - Release 1.1
      - Release 1.2
-   * - Worst setup at SS, stage's timing on OpenROAD's parasitics
+   * - Worst setup at SS, func (sign-off's record runs)
+     - +10.04 ps (engine multiplier)
+     - +9.83 ps (``u_corr.entry[53][32]``), engine multiplier +9.9 ps
+   * - Worst setup at SS, shift
      - 
-     - +10.00 ps at the engine multiplier, +8.85 ps at ``rx_data_out[714]`` as the layout tool reads the output budget (sign-off's slack check passed)
-   * - Worst setup at SS (sign-off)
-     - +10.0 ps
-     - passed (36 of 36 items); the figure comes with the run's report
-   * - Worst hold at FF, stage's timing
-     - +3.2 ps (sign-off)
+     - +6,353 ps
+   * - Worst hold at FF (sign-off's record runs)
+     - +3.23 ps
      - +3.22 ps
-   * - Standard-cell leakage at SS / own report
+   * - ``power_mw``, workload at TT (sign-off)
+     - 133.228 mW
+     - 133.234 mW
+   * - IR drop, worst rail (sign-off)
+     - 
+     - 15.63 mV (2.23%)
+   * - Standard-cell leakage at SS, own report
      - 1,171.2 uW
-     - 1,177.1 uW
+     - 1,177.1 uW (100.50%)
+   * - SLVT share
+     - 3.00%
+     - 2.93%
    * - Workload and idle power at TT (trunk plan tables)
      - 86.99 / 49.10 mW
      - 87.00 / 49.11 mW
    * - Clock insertion and skew (own clock report)
      - 
      - within 0.4 ps of release 1.1's
+   * - Regional gate enables, worst setup at SS / hold at FF
+     - 200.4 / 149.3 ps
+     - 200.3 / 149.3 ps
+   * - Frozen (sign-off, record run)
+     - 
+     - 8 of 8; 2,982 cells added, 0 removed, resized or moved, 435 nets rerouted
 
 Open
 ----

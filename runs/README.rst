@@ -193,6 +193,15 @@ global route was run.
      - not read
      - 0 (DRC deck and LVS pass)
      - 158 groups, 2,824 spare cells, 120,451 standard cells
+   * - Release 1.2: release run from a clean checkout
+     - ``525152f`` (release 1.1's layout, flow at ``adafb92``, record at ``24cdbb7``)
+     - spare stage, whole sign-off with ``--release``
+     - met in both modes at both corners, as in the record run (+9.8 ps); the record check passed
+     - 0
+     - +3.22
+     - not read
+     - 0 (DRC deck and LVS pass)
+     - 158 groups, 2,824 spare cells, 120,451 standard cells
 
 Rows from the first route on are timed on the routed database with
 propagated clocks and extracted parasitics, read in one session with both

@@ -306,6 +306,23 @@ groups within a few microns of paths with less than 12 ps of setup slack off
 the tracks beside their nets, or move those groups a lattice step away.
 Neither was tried here, since each needs the record and release runs again.
 
+The release run was made from a clean clone of ``24cdbb7`` (the record
+committed), whose build folder began empty at ``2af3f4f`` beside the record
+run's and was brought to ``24cdbb7`` by a fast-forward that changed no input
+of the flow's stages. ``make signoff-spares SIGNOFF_ARGS="--release -j 8"``
+ended in SIGNOFF PASS (31 checks passed, the record check 18 of 18 passed, nothing open):
+
+::
+
+    PASS  lock         2 of 2 items passed, 2 s
+    PASS  rebuilt      6 of 6 items passed, 14 s
+    PASS  frozen       8 of 8 items passed, 1032 s
+    PASS  slack        36 of 36 items passed, 1581 s
+    PASS  drc          3 of 3 items passed, 6049 s
+    PASS  sdc          22 of 22 items passed, 7260 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS sarez_lto_spares: 31 passed; not applicable: antenna, levels, faults
+
 The trunk plan's idle power rises in the same way: 49.1010 to 49.1054 mW at
 TT (``build/trunk_plan_*/idle.txt``), 0.0040 mW of it switching on wires
 with more coupling and 0.0004 mW the spares' leakage.

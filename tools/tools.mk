@@ -43,6 +43,7 @@ FLOW_TOOL_VARIABLES = OPENROAD_EXE=$(PNR_EXE)
 # own check.
 EQUIV_WALL_SECONDS ?= 600
 EQUIV_THREADS ?= 3
+EQUIV_HINTS ?= 'in/stages'
 comma := ,
 space := $(subst ,, )
 quoted_list = $(subst $(space),$(comma)$(space),$(strip $(patsubst %,'%',$(1))))
@@ -62,7 +63,7 @@ control_rule: off
 constants: {scan_en: 0}
 reset: {rst_core_n: 0, rst_dsp_n: 0, rst_reg_n: 0}
 reset_cycles: 8
-hints: ['in/stages']
+hints: [$(EQUIV_HINTS)]
 threads: $(EQUIV_THREADS)
 budget_rss_gb: 12
 budget_wall_s: $(EQUIV_WALL_SECONDS)
@@ -95,3 +96,19 @@ equivalence_refuted = python3 -c 'import json, sys; report = json.load(open(sys.
 refuse_connected_tap = ! python3 $(TOOLS_DIR)/equiv_netlist.py --top $(TOP) --inner scan_out \
 	$(foreach lef,$(CELL_LEFS),--lef $(lef)) $(1) $(2) 2> $(2).log && \
 	grep -q 'physical-only instance with a connection' $(2).log
+
+# Registers whose next state differs between two synthesized netlists, with
+# registers paired by name. The proof that the others agree ran out of its
+# budget after 14 minutes, so the list names what differs and no more. $(1)
+# is the folder, $(2) the older netlist with its synthesis folder's stages
+# in $(3), and $(4) the newer one.
+NETLIST_COMPARE_SECONDS ?= 1200
+netlist_compare = rm -rf $(1) && mkdir -p $(1)/in$(file >$(1).job.yaml,$(equivalence_job)) && \
+	sed -e 's/^budget_wall_s: .*/budget_wall_s: $(NETLIST_COMPARE_SECONDS)/' -e 's/^threads: .*/threads: 4/' \
+		$(1).job.yaml > $(1)/job.yaml && \
+	cp $(2) $(1)/in/reference.v && cp $(4) $(1)/in/netlist.v && cp -r $(3)/stages $(1)/in/stages && \
+	echo '/* no boxes */' > $(1)/in/reference.v.boxes && \
+	cd $$(realpath $(1)) && { eqcheck --config job.yaml > run.log 2>&1 || true; } && \
+	python3 -c 'import json; report = json.load(open("report.json")); \
+		failing = report.get("diagnosis", {}).get("failing", []); \
+		print("\n".join(point["golden"].split("$$")[0] for point in failing))' > changed.txt

@@ -4,7 +4,9 @@ Design review
 The plan was read against the requirements by engineers who had no part in
 it. Each row is a case that failed on the plan as first written, with the fix
 now in the specification and the test or run that covers it. A second reading
-of the plan added rows S1 to S4.
+of the plan added rows S1 to S4. Row F1 is a fault of the interface's outcome
+table found after release 1.2, and rows E1 to E5 came from reading the plan of
+release 1.3, which fixes F1 in metal.
 
 .. list-table::
    :header-rows: 1
@@ -123,3 +125,66 @@ of the plan added rows S1 to S4.
      - The SRAM stands upright in the lane row (R0, R180, MX or MY only), with
        an outline of about 498 x 237 um.
      - Floorplan check of macro orientations in CI
+   * - F1
+     - In releases 1.0 to 1.2 a lane whose every candidate is invalid
+       (``ERROR.invalid[l]``) still reports its lowest index with MMSE
+       0xFFFFFFFF, sets ``RESULT[l].valid`` and is sent that entry as its
+       preset. The preset rests on no solution and replaces the lane's TX
+       setting with an arbitrary list entry, while an empty list sends none.
+     - Serious
+     - From release 1.3 an invalid result never becomes the lane's best. A
+       lane with no valid candidate reads 0 in ``RESULT[l]`` and ``MMSE[l]``,
+       gets no preset and still sets ``lane_done[l]``. The tracker's
+       comparison gains one term, made in metal on release 1.2's layout.
+     - Release 1.3 bench checks of an all-invalid lane beside valid lanes, of
+       ``LIST_LENGTH`` = 1 with candidate 0 invalid, and of invalid
+       candidates before a valid one
+   * - E1
+     - The first wording of the new outcome left old sentences standing. With
+       ``LIST_LENGTH`` = 1 and candidate 0 invalid, Run control still sent
+       candidate 0 to every lane. Treating an all-invalid lane as an empty
+       list would leave ``PERF_CANDIDATE`` and ``PERF_LIST`` unchanged,
+       although the lane was scored. A clause for a valid MMSE of 0xFFFFFFFF
+       could not be tested, because an engine returns 0xFFFFFFFF exactly when
+       it flags the result invalid and a valid MMSE is at most 0x7FFFFFFF.
+     - Serious
+     - The rule rests on the invalid flag alone, the ``PERF`` registers
+       include the lane, and every sentence that the old outcome made true
+       now gives both releases.
+     - Release 1.3 bench checks of an all-invalid lane beside valid lanes, of
+       ``LIST_LENGTH`` = 1 with candidate 0 invalid, and of invalid
+       candidates before a valid one
+   * - E2
+     - No used spare output was tested for routing access. With every other
+       wire held, a used output pin can have no access point, and in the first
+       spare build 74 input pins had none.
+     - Serious
+     - Each used output pin is tested for free tracks, and another spare or
+       group is taken where it has none. A neighbour freed for pin access is
+       a listed cause of ``nets_rerouted``.
+     - The ECO stage's route with zero violations, and the wire comparison
+   * - E3
+     - The proof of release 1.3's netlist against release 1.2's RTL must
+       fail, but with registers free it needs a whole run's depth to refute.
+       It ends undecided at its time-out and names nothing.
+     - Serious
+     - The proof is run with registers paired, and it must end refuted,
+       naming the changed registers.
+     - The recorded failing proof with registers paired
+   * - E4
+     - Release 1.3's RTL, model and testbench were planned as files beside
+       the frozen ones, while an ECO's RTL or test change must be a patch that
+       make applies to a copy.
+     - Serious
+     - The patches stand in eco/ and are applied to copies in a build folder
+       of their own, and release 1.3's design file names the copies.
+     - Patches in eco/ applied to copies, and the clean-checkout rebuild of
+       releases 1.0 to 1.2 in CI, byte for byte
+   * - E5
+     - CI took 97 minutes with three releases. Another ECO stage, a
+       resynthesis, a second bench with mutants and two proofs could reach
+       the 180-minute CI limit.
+     - Serious
+     - Each step is timed first, a one-time failing case stays out of CI if
+       it is slow, and CI stays under 150 minutes on a clean checkout.
+     - The measured clean-checkout CI time in the README

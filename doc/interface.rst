@@ -160,9 +160,13 @@ seen low. The acknowledge is sampled on ``clk_dsp`` and is ignored while the
 DSP side is in reset.
 
 Each lane receives its best candidate (lowest MMSE, lower list index on a tie)
-once all of the lane's results are in. A lane that never acknowledges keeps its
-request and taps up indefinitely; ``STATUS.preset_pending[l]`` stays 1 and a
-new ``START`` is refused. ``rst_dsp_n`` drops the lane-facing request, but
+once all of the lane's results are in. In releases 1.0 to 1.2 every lane with
+a nonempty list receives a preset, and a lane whose every candidate is invalid
+receives its lowest index. From release 1.3 only valid candidates compete, and
+a lane with no valid candidate receives no preset and keeps its present TX
+setting. A lane that never acknowledges keeps its request and taps up
+indefinitely; ``STATUS.preset_pending[l]`` stays 1 and a new ``START`` is
+refused. ``rst_dsp_n`` drops the lane-facing request, but
 the core side sends it again in full while it still holds it, so the request
 is withdrawn for good only by ``rst_core_n`` followed by ``rst_dsp_n``. After
 ``rst_core_n`` alone the new run's preset for that lane waits until the old
@@ -329,14 +333,18 @@ register and sets ``busy``. The run then:
 4. scores the whole list for each correlated lane, in lane order, on all
    engines;
 5. writes the lane's ``RESULT`` and ``MMSE`` registers, sets ``lane_done[l]``,
-   and starts the lane's preset transfer.
+   and starts the lane's preset transfer if ``RESULT[l].valid`` is 1. In
+   releases 1.0 to 1.2 that is every lane with a nonempty list. From release
+   1.3 it is every lane with at least one valid candidate.
 
 ``busy`` falls and ``done`` rises when every enabled lane is done. An enabled
 lane that never sends a phase-0 sample keeps the run busy until ``rst_core_n``,
 so the host bounds a run by its own time-out. A run with
 no lane enabled ends at once. With ``LIST_LENGTH`` = 0 the lanes are averaged
 and correlated, no candidate is scored, ``RESULT[l].valid`` stays 0 and no
-preset is requested. With a length of 1, candidate 0 is sent to every lane.
+preset is requested. With a length of 1, releases 1.0 to 1.2 send candidate 0
+to every lane. From release 1.3 candidate 0 is sent to every lane on which it
+is valid, and a lane on which it is invalid gets no result and no preset.
 
 Outcomes where requests meet:
 
@@ -360,9 +368,20 @@ Outcomes where requests meet:
    * - Two candidates with equal MMSE for one lane
      - The lower list index wins
    * - A candidate whose factor is not positive definite
-     - Its MMSE counts as 0xFFFFFFFF (never better than a valid one), and
-       ``ERROR.invalid[l]`` is set. If every candidate of a lane is invalid, the lowest
-       index is reported with ``MMSE`` = 0xFFFFFFFF and its preset is sent
+     - ``ERROR.invalid[l]`` is set. In releases 1.0 to 1.2 its MMSE counts as
+       0xFFFFFFFF, which no valid MMSE reaches (a valid one is at most
+       0x7FFFFFFF). From release 1.3 it never becomes the lane's best, whether
+       or not the lane holds a result yet
+   * - Every candidate of a lane invalid
+     - In releases 1.0 to 1.2 the lowest index is reported with
+       ``RESULT[l].valid`` = 1 and ``MMSE`` = 0xFFFFFFFF, and its preset is
+       sent. From release 1.3 the lane gets no result and no preset.
+       ``RESULT[l]`` and ``MMSE[l]`` read 0, no preset request is raised,
+       ``preset_pending[l]`` stays 0 and ``lane_done[l]`` rises.
+       ``ERROR.invalid[l]`` is set, and ``PERF_CANDIDATE`` and ``PERF_LIST``
+       include the lane, because its candidates were scored. The run ends when
+       every enabled lane is done, and the next ``start`` is accepted as
+       after any run
    * - A phase that does not follow the previous one by ``STRIDE``, or phase
        8191, while averaging
      - ``ERROR.phase_break[l]`` is set, the lane's sums and period count are

@@ -256,7 +256,9 @@ factor L[i][j]. Each product has 44 fraction bits and the shift by E - 12
 accumulator keeps. The accumulator is 64 bits and cannot overflow: each
 shifted product is below 2^56 and there are at most 25 terms. An invalid
 candidate reports an MMSE of 0xFFFFFFFF, and the result does not depend on
-whether the engine stops at the first pivot that is not positive.
+whether the engine stops at the first pivot that is not positive. A valid MMSE
+is never negative, so it is at most 0x7FFFFFFF and 0xFFFFFFFF always means
+invalid.
 
 The accumulation is an exact integer sum, so its order is free. The RTL may
 schedule the products in any order and across any lanes and must match this
@@ -303,7 +305,22 @@ that takes the first candidate of a lane first loads that lane's h and r from
 the correlator's broadcast. Engines finish out of order. The tracker keeps the
 lowest MMSE of each lane with the lower index winning a tie, counts the
 results of each lane, and only when the count equals ``LIST_LENGTH`` writes
-the lane's result registers and starts its preset transfer.
+the lane's result registers and starts its preset transfer if it holds a
+result.
+
+The releases differ for an invalid result. In releases 1.0 to 1.2 the tracker
+compares an invalid result as an MMSE of 0xFFFFFFFF. It loses to every valid
+one, but a lane whose every candidate is invalid still reports its lowest
+index with that MMSE and is sent that entry as its preset, which rests on no
+solution. From release 1.3 an invalid result never becomes the lane's best,
+whether or not a result is held yet (the tracker's ``better`` term gains
+``!taken_invalid``). A lane with no valid candidate then ends like an empty
+list, with its result registers at 0 and no preset transfer, and it keeps its
+present TX setting. Its invalid error and done flag are set and the ``PERF``
+registers include it, because its candidates were scored. A lane with at
+least one valid candidate gets the same result and preset in every release.
+Release 1.3 makes the change in metal on release 1.2's layout, using its
+spare cells.
 
 Three engines clear a 48-entry list in 16 x 1,024 cycles or less
 (``list_cycles``, from the first candidate's dispatch to the tracker holding
@@ -379,8 +396,10 @@ A region is enabled from two cycles before the sequencer first needs it until
 its last result has been taken: a lane from arming until the correlator has
 read its sums, ``corr`` while correlating and broadcasting, each engine while
 its lane has candidates left, ``gen`` during dispatch and while a host access
-to the list is open, ``trk`` from the start of a run until its last preset
-transfer has been started.
+to the list is open, ``trk`` from the start of a run until the last lane's
+result has been reported. In releases 1.0 to 1.2 that lane starts its preset
+transfer in the same cycle unless the list is empty. From release 1.3 it also
+starts none when it has no valid candidate.
 
 While the core reset is asserted every enable is forced to 1, so that every
 region is clocked and reset. ``scan_en`` = 1 also opens every gate.
@@ -544,7 +563,9 @@ clock, 16 entries of {phase, sample}):
   packed by engine; ``result_taken[NUM_ENGINES-1:0]``, at most one a cycle
 - out: ``lane_result_valid`` (pulse when the lane's count reaches
   ``list_length``) with ``lane_result_lane[2:0]``, ``lane_result_index[10:0]``,
-  ``lane_result_mmse[31:0]``, ``lane_result_found`` (0 for an empty list),
+  ``lane_result_mmse[31:0]``, ``lane_result_found`` (0 for an empty list in
+  every release, and from release 1.3 also for a lane with no valid
+  candidate),
   ``lane_result_taps[34:0]``; ``invalid_seen`` (pulse with the lane);
   ``perf_candidate[10:0]``, ``perf_list[19:0]``
 

@@ -105,8 +105,9 @@ scan-shift-case: $(CELL_MODELS)
 	grep -x 'scan_chains: chain 9: an input of .* is tied to 1.b0' $(SCAN_CASE_DIR)/cut.log
 	grep -x 'SCAN_SHIFT FAIL: the chains could not be traced' $(SCAN_CASE_DIR)/cut.log
 
-# The spare flops' exception must fail on a copy of the spares netlist with
-# one spare flop's D input joined to a chain flop's output.
+# The spare flops' exception must fail on copies of the spares netlist with
+# one spare flop's D input joined to a chain flop's output, and with another
+# spare flop's output read by a logic cell.
 scan-shift-spares-case: $(CELL_MODELS)
 	@test -n "$(NETLIST)" || { echo "SCAN_SHIFT FAIL: give NETLIST, a netlist with spare flops"; exit 1; }
 	@mkdir -p $(SCAN_CASE_DIR)
@@ -115,3 +116,8 @@ scan-shift-spares-case: $(CELL_MODELS)
 	! $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory scan-shift NETLIST=$(SCAN_CASE_DIR)/untied.v \
 		SCAN_DIR=$(SCAN_CASE_DIR)/untied SCAN_SPARES=spare_ > $(SCAN_CASE_DIR)/untied.log 2>&1
 	grep -x 'scan_chains: spare flop spare_[a-z0-9_]*: input D is on .*, not on a tie cell' $(SCAN_CASE_DIR)/untied.log
+	python3 scripts/scan_shift/scan_chains.py --netlist $(NETLIST) --models $(scan_models) \
+		--chains constraints/scan_chains.tcl break --read-spare spare_ --output $(SCAN_CASE_DIR)/read.v
+	! $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory scan-shift NETLIST=$(SCAN_CASE_DIR)/read.v \
+		SCAN_DIR=$(SCAN_CASE_DIR)/read SCAN_SPARES=spare_ > $(SCAN_CASE_DIR)/read.log 2>&1
+	grep -x 'scan_chains: spare flop spare_[a-z0-9_]*: output QN drives .*' $(SCAN_CASE_DIR)/read.log

@@ -1,4 +1,4 @@
-# Spare cells of release 1.2: inventory, grid, ties, masters and distances
+# Spare cells of releases 1.2 and 1.3: inventory, grid, ties, masters and distances
 
 SPARE_DEF ?= $(FLOW_WORK)/results/asap7/$(TOP)/spares/6_final.def
 SPARE_GRID ?= flow/spare_grid.json
@@ -6,11 +6,12 @@ SPARE_VIEW ?= views/spares/$(TOP)_spares.csv
 SPARE_DIR := $(BUILD)/spare_report
 SPARE_CASE_DIR := $(SPARE_DIR)/cases
 
-# $(1) is the DEF, $(2) the grid file and $(3) the output folder.
+# $(1) is the DEF, $(2) the grid file, $(3) the output folder and $(4) any
+# further options.
 spare_report = python3 scripts/spare_report.py --def $(1) --lef $(CELL_LEFS) $(MACRO_LEFS) \
-	--grid $(2) --output $(3)
+	--grid $(2) --output $(3) $(4)
 
-.PHONY: spare-report spare-report-update spare-report-case
+.PHONY: spare-report spare-report-update spare-report-case spare-report-eco spare-report-eco-update
 
 spare-report:
 	@$(call spare_report,$(SPARE_DEF),$(SPARE_GRID),$(SPARE_DIR)/layout)
@@ -22,13 +23,36 @@ spare-report-update:
 	@mkdir -p $(dir $(SPARE_VIEW))
 	cp $(SPARE_DIR)/layout/spares.csv $(SPARE_VIEW)
 
+# Release 1.3 uses spares of release 1.2's groups. The committed list must
+# name exactly the spares of the change's plan, so that a new plan cannot
+# pass on an old list.
+ECO_SPARE_DEF ?= $(FLOW_WORK)/results/asap7/$(TOP)/eco/6_final.def
+ECO_SPARE_PLAN ?= $(FLOW_WORK)/reports/asap7/$(TOP)/eco/eco_plan.csv
+ECO_SPARES_USED ?= eco/spares_used.csv
+ECO_SPARE_VIEW ?= views/eco/$(TOP)_spares.csv
+
+spare-report-eco:
+	@test -s $(ECO_SPARE_PLAN) || { echo "FAIL used: no plan $(ECO_SPARE_PLAN)"; exit 1; }
+	@planned="$$(sed -n 's/^spare,\([^,]*\),.*/\1/p' $(ECO_SPARE_PLAN) | sort | xargs)"; \
+	listed="$$(tail -n +2 $(ECO_SPARES_USED) | cut -d , -f 1 | sort | xargs)"; \
+	[ -n "$$planned" ] && [ "$$planned" = "$$listed" ] \
+		|| { echo "FAIL used: the plan uses '$$planned', $(ECO_SPARES_USED) lists '$$listed'"; exit 1; }
+	@$(call spare_report,$(ECO_SPARE_DEF),$(SPARE_GRID),$(SPARE_DIR)/eco,--used $(ECO_SPARES_USED) --target "make spare-report-eco")
+
+spare-report-eco-update:
+	@test -s $(SPARE_DIR)/eco/spares.csv || { echo "FAIL spares: run make spare-report-eco"; exit 1; }
+	@mkdir -p $(dir $(ECO_SPARE_VIEW))
+	cp $(SPARE_DIR)/eco/spares.csv $(ECO_SPARE_VIEW)
+
 # Bad inputs
 # The cases are written from tests/cases/spare_grid.json, a 2 x 2 grid with
 # its own limits. Each case must fail with its line and with the checks in
 # SPARE_ALSO_<case> besides, and no other. Removing a kind or the ICG from a
 # group also fails the distance check, because only whole groups count.
+# Cases named used_* are run with their list of used spares.
 SPARE_CASES := off_grid open_input far_cell no_spares missing_kind missing_icg lvt_spare strong_spare \
-	wrong_kind driven_output foreign_tie untraced_clock misnamed truncated stray_line low_count missing_def
+	wrong_kind driven_output foreign_tie untraced_clock misnamed truncated stray_line low_count missing_def \
+	used_tied used_open used_unknown used_far
 SPARE_EXPECT_off_grid := grid: .*off their grid point: 1 (c01r00 centre (50.479, 9.990) against (48.000, 10.000))
 SPARE_EXPECT_open_input := ties: .*faults: 1 (spare_c00r01_nand2_0 B is open)
 SPARE_EXPECT_far_cell := distance: largest 41.226 um, from u_far (INVx1_ASAP7_75t_L) to c01r01, .*farther: 1 cells
@@ -49,8 +73,14 @@ SPARE_EXPECT_truncated := read: .*truncated.def: the file ends before END NETS
 SPARE_EXPECT_stray_line := read: .*stray_line.def, line 166: cannot read .SPARECELLS 4 ;.
 SPARE_EXPECT_low_count := count: 46 spare cells besides 4 tie cells, at least 60
 SPARE_EXPECT_missing_def := read: .*missing_def.def: No such file or directory
+SPARE_EXPECT_used_tied := used: .*faults: 1 (spare_c00r00_and2_0 A, B still on spare_c00r00_tie)
+SPARE_EXPECT_used_open := used: .*faults: 1 (spare_c00r00_and2_0 Y is open)
+SPARE_EXPECT_used_unknown := used: .*faults: 1 (u_c0r0_g3 is no spare cell of the layout)
+SPARE_EXPECT_used_far := distance: largest 34.047 um, from .* to c00r01, .* 3 whole groups; farther: 10 cells
 
-spare_case = if $(call spare_report,$(SPARE_CASE_DIR)/$(1).def,$(SPARE_CASE_DIR)/$(1).json,$(SPARE_CASE_DIR)/$(1)) \
+spare_used = $(if $(filter used_%,$(1)),--used $(SPARE_CASE_DIR)/$(1)_used.csv)
+
+spare_case = if $(call spare_report,$(SPARE_CASE_DIR)/$(1).def,$(SPARE_CASE_DIR)/$(1).json,$(SPARE_CASE_DIR)/$(1),$(call spare_used,$(1))) \
 		> /dev/null; then \
 		echo "case $(1): the report passed"; exit 1; \
 	fi; \
@@ -66,4 +96,8 @@ spare-report-case:
 	@$(call spare_report,$(SPARE_CASE_DIR)/good.def,$(SPARE_CASE_DIR)/good.json,$(SPARE_CASE_DIR)/good) \
 		> /dev/null || { grep '^FAIL ' $(SPARE_CASE_DIR)/good/report.txt | sed 's/^/case good: /'; exit 1; }
 	@echo "case good: $$(tail -n 1 $(SPARE_CASE_DIR)/good/report.txt)"
+	@$(call spare_report,$(SPARE_CASE_DIR)/used_good.def,$(SPARE_CASE_DIR)/used_good.json,$(SPARE_CASE_DIR)/used_good,$(call spare_used,used_good)) \
+		> /dev/null || { grep '^FAIL ' $(SPARE_CASE_DIR)/used_good/report.txt | sed 's/^/case used_good: /'; exit 1; }
+	@grep -x 'Groups no longer whole because a spare is used: 1 (c00r00)' $(SPARE_CASE_DIR)/used_good/report.txt \
+		| sed 's/^/case used_good: /' | grep . || { echo "case used_good: c00r00 is still counted whole"; exit 1; }
 	@$(foreach case,$(SPARE_CASES),$(call spare_case,$(case));)

@@ -18,7 +18,6 @@ except ImportError:
     numpy = None
 
 GENERATOR = "scripts/spare_report.py"
-MAKE_TARGET = "make spare-report"
 
 SPARE_NAME = re.compile(r"spare_(c(\d{2,})r(\d{2,}))_([a-z0-9]+)_(\d+)")
 MASTER_NAME = re.compile(r"(?P<stem>[A-Z][A-Z0-9]*?)x(?P<drive>p?\d+(?:p\d+)?)(?P<variant>[a-z]*)"
@@ -497,7 +496,7 @@ def build_groups(layout, spares, grid):
     return [groups[name] for name in sorted(groups)]
 
 
-def group_domains(groups, registers, radius):
+def group_domains(groups, registers, radius, used=()):
     domains = [domain for _, domain in registers]
     if numpy is not None:
         xs = numpy.array([point[0] for point, _ in registers])
@@ -513,7 +512,8 @@ def group_domains(groups, registers, radius):
         group["needs"] = MIX + ((("icg",),) if group["domain"] == ICG_DOMAIN else ())
         group["missing"] = ["/".join(choice) for choice in group["needs"]
                             if not any(group["kinds"][kind] for kind in choice)]
-        group["whole"] = not group["missing"]
+        group["used"] = [name for name, _ in group["cells"] if name in used]
+        group["whole"] = not group["missing"] and not group["used"]
 
 
 # Clock tracing
@@ -657,6 +657,31 @@ def read_grid(path):
     return grid
 
 
+# List of used spares
+def read_used(path):
+    used = {}
+    try:
+        with open(path, newline="") as stream:
+            rows = csv.reader(stream)
+            if next(rows, None) != ["spare", "use"]:
+                raise Fault(f"{path}: the first line must read 'spare,use'")
+            for row in rows:
+                if not row:
+                    continue
+                if len(row) != 2 or not row[0].strip() or not row[1].strip():
+                    raise Fault(f"{path}, line {rows.line_num}: a row gives a spare and its use")
+                if row[0] in used:
+                    raise Fault(f"{path}, line {rows.line_num}: {row[0]} is listed twice")
+                used[row[0]] = row[1]
+    except OSError as error:
+        raise Fault(f"{path}: {error.strerror}")
+    except (csv.Error, UnicodeDecodeError) as error:
+        raise Fault(f"{path}: not a CSV file ({error})")
+    if not used:
+        raise Fault(f"{path}: no used spare is listed")
+    return used
+
+
 # Inventory view
 # Paths inside the checkout are written relative to it, so that the view
 # does not change with the folder that it was built in.
@@ -665,16 +690,19 @@ def shown(path):
     return path if relative.startswith("..") else relative
 
 
-def write_inventory(path, layout, groups, arguments):
+def write_inventory(path, layout, groups, arguments, used):
     os.makedirs(os.path.dirname(os.path.abspath(path)), exist_ok=True)
     with open(path, "w", newline="") as stream:
-        stream.write(f"# Spare cells of {layout.design}, written by {GENERATOR} ({MAKE_TARGET})\n")
+        stream.write(f"# Spare cells of {layout.design}, written by {GENERATOR} ({arguments.target})\n")
         stream.write(f"# DEF: {shown(arguments.def_file)}\n")
         stream.write(f"# Grid: {shown(arguments.grid)}\n")
+        if arguments.used:
+            stream.write(f"# Used: {shown(arguments.used)}\n")
         writer = csv.writer(stream, lineterminator="\n")
         writer.writerow(["group", "column", "row", "region", "domain", "icg", "whole",
                          "x0_um", "y0_um", "x1_um", "y1_um", "centre_x_um", "centre_y_um",
-                         "instance", "kind", "master", "threshold", "cell_x_um", "cell_y_um"])
+                         "instance", "kind", "master", "threshold", "cell_x_um", "cell_y_um"]
+                        + (["use"] if arguments.used else []))
         for group in groups:
             x0, y0, x1, y1 = group["box"]
             for name, kind in group["cells"]:
@@ -686,7 +714,8 @@ def write_inventory(path, layout, groups, arguments):
                                  "yes" if group["kinds"]["icg"] else "no", "yes" if group["whole"] else "no",
                                  f"{x0:.3f}", f"{y0:.3f}", f"{x1:.3f}", f"{y1:.3f}",
                                  f"{group['centre'][0]:.3f}", f"{group['centre'][1]:.3f}",
-                                 name, kind, master, threshold, f"{cell_x:.3f}", f"{cell_y:.3f}"])
+                                 name, kind, master, threshold, f"{cell_x:.3f}", f"{cell_y:.3f}"]
+                                + ([used.get(name, "")] if arguments.used else []))
 
 
 # Checks
@@ -704,8 +733,11 @@ def check_names(layout, cells, groups):
 
 
 def check_mix(groups):
-    broken = [f"{group['name']} lacks {', '.join(group['missing'])}" for group in groups if not group["whole"]]
-    detail = f"{len(groups) - len(broken)} of {len(groups)} groups are whole"
+    broken = [f"{group['name']} lacks {', '.join(group['missing'])}" for group in groups if group["missing"]]
+    spent = [group["name"] for group in groups if group["used"] and not group["missing"]]
+    detail = f"{len(groups) - len(broken) - len(spent)} of {len(groups)} groups are whole"
+    if spent:
+        detail += f", {len(spent)} no longer whole because a spare is used ({listed(spent)})"
     if broken:
         detail += f" ({listed(broken)})"
     return not broken, detail
@@ -731,7 +763,7 @@ def check_ties(layout, groups):
     for group in groups:
         tie_net = f"spare_{group['name']}_tie"
         for name, kind in group["cells"]:
-            if kind == TIE_KIND:
+            if kind == TIE_KIND or name in group["used"]:
                 continue
             for pin in layout.signal_pins(name, "INPUT"):
                 checked += 1
@@ -776,6 +808,57 @@ def check_outputs(layout, logic, ties):
     return not faults, detail
 
 
+# The nets that a used spare joins are only reported. Whether they are the
+# right ones is for the equivalence proof of the changed netlist.
+def check_used(layout, used, kinds):
+    faults = []
+    for name in sorted(used):
+        if name not in kinds:
+            faults.append(f"{name} is no spare cell of the layout")
+            continue
+        if kinds[name] == TIE_KIND:
+            faults.append(f"{name} is a tie cell")
+            continue
+        tie_net = f"spare_{SPARE_NAME.fullmatch(name).group(1)}_tie"
+        inputs = layout.signal_pins(name, "INPUT")
+        tied = [pin for pin in inputs if layout.pin_net.get((name, pin)) == tie_net]
+        floating = [pin for pin in inputs if (name, pin) not in layout.pin_net]
+        if tied:
+            faults.append(f"{name} {', '.join(tied)} still on {tie_net}")
+        if floating:
+            faults.append(f"{name} {', '.join(floating)} open")
+        for pin in layout.signal_pins(name, "OUTPUT"):
+            net = layout.pin_net.get((name, pin))
+            if net is None or len(layout.nets[net]) < 2:
+                faults.append(f"{name} {pin} is open")
+            elif len(layout.drivers(net)) != 1:
+                faults.append(f"{name} {pin} drives {net}, which has {len(layout.drivers(net))} drivers")
+    detail = f"{len(used)} listed as used, each with no input on its tie net and its output driving a net"
+    if faults:
+        detail += f", but faults: {len(faults)} ({listed(faults)})"
+    return not faults, detail
+
+
+def used_lines(layout, used, kinds):
+    lines = []
+    for name in sorted(used):
+        if name not in kinds or kinds[name] == TIE_KIND:
+            continue
+        pins = []
+        for direction in ("INPUT", "OUTPUT"):
+            for pin in layout.signal_pins(name, direction):
+                net = layout.pin_net.get((name, pin))
+                if net is None:
+                    pins.append(f"{pin} open")
+                elif direction == "INPUT":
+                    pins.append(f"{pin} on {net}")
+                else:
+                    pins.append(f"{pin} drives {net} ({len(layout.nets[net]) - 1} loads)")
+        lines.append(f"  {name} ({layout.master(name)}): {', '.join(pins)}")
+        lines.append(f"    {used[name]}")
+    return lines
+
+
 def check_masters(layout, groups):
     faults = []
     count = 0
@@ -810,6 +893,8 @@ def main():
     parser.add_argument("--lef", nargs="+", required=True, help="cell and macro LEF files")
     parser.add_argument("--grid", required=True, help="JSON file of the spare grid and its limits")
     parser.add_argument("--output", required=True, help="folder for the report and the inventory")
+    parser.add_argument("--used", metavar="CSV", help="spares that a change has put to use (columns spare,use)")
+    parser.add_argument("--target", default="make spare-report", help="command named in the inventory's header")
     arguments = parser.parse_args()
 
     os.makedirs(arguments.output, exist_ok=True)
@@ -839,6 +924,7 @@ def main():
         grid = read_grid(arguments.grid)
         macros = read_lef(arguments.lef)
         layout = Layout(DefReader(arguments.def_file).read(), macros)
+        used = read_used(arguments.used) if arguments.used else {}
     except Fault as error:
         say(f"FAIL read: {error}")
         say(f"{arguments.def_file}: the report could not be made")
@@ -858,12 +944,18 @@ def main():
     ties = [name for name in spares if kinds[name] == TIE_KIND]
     logic = [name for name in spares if kinds[name] != TIE_KIND]
 
+    # A used spare is logic, so it counts among the cells that must reach a
+    # whole group.
+    in_use = [name for name in logic if name in used]
+    free = [name for name in logic if name not in used]
+    served = functional + in_use
+
     # Clock domains, which decide the groups that need an ICG
-    registers = sorted(name for name in functional if is_register(layout, name))
+    registers = sorted(name for name in served if is_register(layout, name))
     traced, untraced = trace_clocks(layout, registers)
     groups = build_groups(layout, spares, grid)
     group_domains(groups, [(layout.centre(name), domain) for name, (domain, _) in sorted(traced.items())],
-                  grid["max_distance_um"])
+                  grid["max_distance_um"], set(in_use))
 
     # Summary
     def area(master):
@@ -908,24 +1000,41 @@ def main():
              f"{'yes' if group['kinds']['icg'] else 'no':4} {len(group['cells']):5d}  {', '.join(group['missing'])}")
     note("")
 
+    if used:
+        say(f"Used spares ({arguments.used})")
+        say("")
+        for line in used_lines(layout, used, kinds):
+            say(line)
+        spent = [group["name"] for group in groups if group["used"]]
+        say("")
+        say(f"Groups no longer whole because a spare is used: {len(spent)} ({', '.join(spent) or 'none'})")
+        say("")
+
     # Spare checks
-    checks = (("names", lambda: check_names(layout, cells, groups)),
+    checks = [("names", lambda: check_names(layout, cells, groups)),
               ("mix", lambda: check_mix(groups)),
               ("grid", lambda: check_grid(groups, grid["tolerance_um"])),
               ("ties", lambda: check_ties(layout, groups)),
-              ("outputs", lambda: check_outputs(layout, logic, ties)),
-              ("masters", lambda: check_masters(layout, groups)))
+              ("outputs", lambda: check_outputs(layout, free, ties)),
+              ("masters", lambda: check_masters(layout, groups))]
+    if used:
+        checks.insert(5, ("used", lambda: check_used(layout, used, kinds)))
     for name, check in checks:
         if groups:
             result(name, *check())
         else:
             result(name, False, "the layout has no spare cells to check")
-    result("count", len(logic) >= grid["min_spares"],
-           f"{len(logic)} spare cells besides {len(ties)} tie cells, at least {grid['min_spares']}")
+    if used:
+        result("count", len(free) >= grid["min_spares"],
+               f"{len(free)} free spare cells ({len(in_use)} used) besides {len(ties)} tie cells, "
+               f"at least {grid['min_spares']}")
+    else:
+        result("count", len(logic) >= grid["min_spares"],
+               f"{len(logic)} spare cells besides {len(ties)} tie cells, at least {grid['min_spares']}")
 
     # Distance to the nearest whole group
     whole = [group for group in groups if group["whole"]]
-    points = [layout.centre(name) for name in functional]
+    points = [layout.centre(name) for name in served]
     if not whole or not points:
         result("distance", False, f"{len(points)} functional cells and {len(whole)} whole groups, "
                "so no distance can be measured")
@@ -938,8 +1047,22 @@ def main():
         for line in histogram(distances, grid["max_distance_um"]):
             say("  " + line)
         say("")
+
+        # The same cells against every group of the whole mix, as before any
+        # spare was used
+        if used:
+            complete = [group for group in groups if not group["missing"]]
+            before, _ = farthest_corner(points, [group["box"] for group in complete])
+            farther = [number for number, (old, new) in enumerate(zip(before, distances)) if new > old]
+            say(f"Largest distance {max(before):.3f} um to the {len(complete)} groups of the whole mix and "
+                f"{distances[worst]:.3f} um to the {len(whole)} that stay whole")
+            if farther:
+                far = max(farther, key=distances.__getitem__)
+                say(f"Cells now farther: {len(farther)}, at most {distances[far]:.3f} um "
+                    f"({served[far]} to {whole[nearest[far]]['name']}, {before[far]:.3f} um before)")
+            say("")
         result("distance", over == 0,
-               f"largest {distances[worst]:.3f} um, from {functional[worst]} ({layout.master(functional[worst])}) "
+               f"largest {distances[worst]:.3f} um, from {served[worst]} ({layout.master(served[worst])}) "
                f"to {whole[nearest[worst]]['name']}, at most {grid['max_distance_um']} um, over {len(distances)} "
                f"cells and {len(whole)} whole groups" + (f"; farther: {over} cells" if over else ""))
 
@@ -947,7 +1070,7 @@ def main():
     domains = collections.defaultdict(list)
     for name, (domain, gated) in sorted(traced.items()):
         domains[domain].append((name, gated))
-    flops = [name for name in spares if kinds[name] in FLOP_KINDS]
+    flops = [name for name in free if kinds[name] in FLOP_KINDS]
     flop_points = [layout.centre(name) * 2 for name in flops]
     say("Registers by clock port, and the farthest from a spare flop")
     say("")
@@ -977,7 +1100,7 @@ def main():
                "so no distance can be measured")
 
     if groups:
-        write_inventory(inventory_path, layout, groups, arguments)
+        write_inventory(inventory_path, layout, groups, arguments, used)
     failed = results.count(False)
     say(f"{arguments.def_file}: {len(results) - failed} passed, {failed} failed")
     report.close()

@@ -335,6 +335,8 @@ def break_command(args):
         flop = chains[0]["flops"][len(chains[0]["flops"]) // 2]
         text = reconnect(text, spare, "D", pins[spare]["D"], escape(pins[flop]["QN"]))
         print(f"joined the D input of spare flop {spare} to {pins[flop]['QN']}, the output of {flop} (chain 0)")
+    elif args.read_spare:
+        text = read_spare(text, instances, outputs, args.read_spare)
     else:
         flops = chains[args.cut]["flops"]
         if not flops:
@@ -344,6 +346,51 @@ def break_command(args):
         print(f"tied the scan input of {name} (chain {args.cut}) low")
     pathlib.Path(args.output).write_text(text)
     return 0
+
+
+# The spare flop is the last one with the prefix, so that it is not the
+# untied case's, and the reader is the first logic cell with a connected
+# input. Buffers and inverters are passed over, because a chain may run
+# through them.
+def read_spare(text, instances, outputs, prefix):
+    spare = None
+    for cell, name, pins in instances:
+        if name.startswith(prefix) and re.match(r"(SDF|DFF)", cell):
+            spare = (cell, name, pins)
+    if spare is None:
+        raise NetlistError(f"no spare flop {prefix}*")
+    cell, name, pins = spare
+    pin = sorted(outputs[cell])[0]
+    if pins.get(pin) is not None:
+        raise NetlistError(f"output {pin} of spare flop {name} is already on {pins[pin]}")
+
+    skipped = re.compile(r"(SDF|DFF|DHL|DLL|ICG|TIE|BUF|HB|INV|CKINV|fakeram)")
+    reader = None
+    for reader_cell, reader_name, reader_pins in instances:
+        if reader_name.startswith(prefix) or skipped.match(reader_cell) or reader_cell not in outputs:
+            continue
+        for reader_pin, net in sorted(reader_pins.items()):
+            if reader_pin not in outputs[reader_cell] and net is not None and not net.startswith("const:"):
+                reader = (reader_name, reader_pin, net)
+                break
+        if reader:
+            break
+    if reader is None:
+        raise NetlistError("no logic cell to read the spare flop")
+    reader_name, reader_pin, old_net = reader
+
+    net = f"{name}_output"
+    declaration = re.search(r"^\s*wire\s", text, re.M)
+    if declaration is None:
+        raise NetlistError("the netlist declares no wire")
+    text = text[:declaration.start()] + f"\n wire {escape(net)};" + text[declaration.start():]
+    pattern = re.compile(r"(\s" + re.escape(escape(name)) + r"\s*\([^;]*?)\)\s*;", re.S)
+    text, done = pattern.subn(lambda match: match.group(1) + f",\n    .{pin}({escape(net)}));", text, count=1)
+    if done != 1:
+        raise NetlistError(f"could not connect {pin} of {name}")
+    text = reconnect(text, reader_name, reader_pin, old_net, escape(net))
+    print(f"joined {pin} of spare flop {name} to {reader_pin} of {reader_name}, which read {old_net}")
+    return text
 
 
 def reconnect(text, instance, pin, net, replacement):
@@ -378,6 +425,8 @@ def main():
     damage.add_argument("--cut", type=int, metavar="CHAIN")
     damage.add_argument("--untie-spare", metavar="PREFIX",
                         help="join the D input of the first spare flop to a chain flop's output")
+    damage.add_argument("--read-spare", metavar="PREFIX",
+                        help="let a logic cell read the output of the last spare flop")
     broken.add_argument("--output", required=True)
     args = parser.parse_args()
     try:

@@ -3,6 +3,7 @@
 
 import argparse
 import copy
+import csv
 import json
 import os
 
@@ -345,6 +346,36 @@ def misnamed(design):
     design.add("spare_c1r2_inv_0", master("INVx1"), 30.0, snap(20.0, ROW))
 
 
+# Used spares, wired as a change would: the AND2 of c00r00 takes the
+# logic output ahead of a register and a second register's output, and
+# drives that register's D.
+USED_SPARE = "spare_c00r00_and2_0"
+USED_REGISTER = "u_lane\\[0\\].u_fifo.wr_ptr_reg\\[4\\]"
+
+
+def use_spare(design, inputs=True, output=True):
+    if inputs:
+        for pin, net in (("A", "d_c0r0_4"), ("B", "n_c0r0_9")):
+            design.disconnect(USED_SPARE, pin)
+            design.connect(net, USED_SPARE, pin)
+    if output:
+        design.disconnect(USED_REGISTER, "D")
+        design.connect("eco_update", USED_SPARE, "Y")
+        design.connect("eco_update", USED_REGISTER, "D")
+
+
+# Without c00r00 the cells beside it are up to 34 um from a whole group, so
+# these cases allow 40 um, except used_far, which keeps the grid's 30 um.
+USES = {USED_SPARE: "AND2 of the update condition with a register output, driving eco_update",
+        "u_c0r0_g3": "a logic cell listed by mistake"}
+USED_CASES = {
+    "used_good": (use_spare, [USED_SPARE], 40.0),
+    "used_tied": (lambda design: use_spare(design, inputs=False), [USED_SPARE], 40.0),
+    "used_open": (lambda design: use_spare(design, output=False), [USED_SPARE], 40.0),
+    "used_unknown": (use_spare, [USED_SPARE, "u_c0r0_g3"], 40.0),
+    "used_far": (use_spare, [USED_SPARE], None),
+}
+
 FAULTS = {
     "off_grid": off_grid, "open_input": open_input, "far_cell": far_cell, "no_spares": no_spares,
     "missing_kind": missing_kind, "missing_icg": missing_icg, "lvt_spare": lvt_spare,
@@ -375,6 +406,14 @@ def main():
         design = copy.deepcopy(good)
         fault(design)
         write(case, design)
+    for case, (fault, names, distance) in USED_CASES.items():
+        design = copy.deepcopy(good)
+        fault(design)
+        write(case, design, dict(grid, max_distance_um=distance) if distance else grid)
+        with open(os.path.join(arguments.output, f"{case}_used.csv"), "w", newline="") as stream:
+            writer = csv.writer(stream, lineterminator="\n")
+            writer.writerow(["spare", "use"])
+            writer.writerows([name, USES[name]] for name in names)
     write("truncated", good, cut=40)
     write("stray_line", good, stray_line=True)
     write("low_count", good, dict(grid, min_spares=60))
@@ -382,7 +421,7 @@ def main():
     # The missing DEF case gets its grid file only.
     with open(os.path.join(arguments.output, "missing_def.json"), "w") as stream:
         json.dump(grid, stream, indent=2)
-    print(f"spare cases: {len(FAULTS) + 5} written to {arguments.output}")
+    print(f"spare cases: {len(FAULTS) + len(USED_CASES) + 5} written to {arguments.output}")
 
 
 if __name__ == "__main__":

@@ -106,6 +106,7 @@ include mk/views.mk
 include mk/pin_table.mk
 include mk/leakage_report.mk
 include mk/spare_report.mk
+include mk/eco_bench.mk
 
 .PHONY: path-compare-spares spares views-spares views-spares-update reports-spares leakage-report-spares trunk-plan-spares signoff-spares leakage views-leakage views-leakage-update reports-leakage signoff-leakage trunk-plan-leakage
 .PHONY: synth floorplan place cts grt route eco finish signoff early check-floorplan check-floorplan-case picture equiv equiv-case bench model unit ci clean trunk-plan trunk-plan-case pin-table pin-table-case views
@@ -213,6 +214,144 @@ spares: leakage
 			$(SPARES_REPORTS)/spare_released.csv \
 			> $(SPARES_REPORTS)/wire_changes.txt || { cat $(SPARES_REPORTS)/wire_changes.txt; exit 1; }; \
 		tail -n 1 $(SPARES_REPORTS)/wire_changes.txt)
+
+# Release 1.3
+# Its RTL, model and test changes are patches in eco/, applied to copies of
+# the frozen files in a folder of their own, so that release 1.2's stages
+# never read them. eco/design.json names the patched copies.
+ECO_BUILD := $(BUILD)/eco
+ECO_SOURCES := $(ECO_BUILD)/src
+ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+ECO_DESIGN := eco/design.json
+eco_field = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(ECO_DESIGN)")).get("$(1)") or []))')
+ECO_RTL_FILES = $(call eco_field,files)
+ECO_SYNTH_DIR := $(ECO_BUILD)/synthesis
+
+.PHONY: eco-sources eco-synth eco-registers views-eco views-eco-update reports-eco leakage-report-eco trunk-plan-eco signoff-eco
+
+eco-sources:
+	rm -rf $(ECO_SOURCES) && mkdir -p $(ECO_SOURCES)
+	cp -r rtl model tb tests $(ECO_SOURCES)/
+	for patch in $(ECO_PATCHES); do \
+		patch --quiet --no-backup-if-mismatch -p1 -d $(ECO_SOURCES) < $$patch || { echo "FAIL eco-sources: $$patch does not apply"; exit 1; }; \
+	done
+
+eco-synth: eco-sources
+	$(call when_changed,eco_synth,$(ECO_RTL_FILES) $(CONSTRAINTS) tools/synth.tcl, \
+		rm -rf $(ECO_SYNTH_DIR) && mkdir -p $(ECO_SYNTH_DIR) && $(call synthesize,$(ECO_SYNTH_DIR),$(ECO_RTL_FILES)))
+
+# The metal-only change starts from release 1.2's final database. A spare
+# AND2 qualifies the tracker's update condition, and only the nets that the
+# patch touches are routed again, with every other wire held.
+ECO_RESULTS := $(FLOW_WORK)/results/asap7/$(TOP)/eco
+ECO_REPORTS := $(FLOW_WORK)/reports/asap7/$(TOP)/eco
+ECO_FLOW := $(FLOW) FLOW_VARIANT=eco
+ECO_STAGE_FILES := $(FLOW_CONFIG) $(addprefix flow/,eco_patch.tcl eco_route.tcl eco_guard.tcl spare_finish.tcl spare_timing.tcl extract.tcl layer_rc.tcl) \
+	scripts/eco_wires.py scripts/eco_guard.py scripts/spare_wires.py $(CONSTRAINTS)
+ECO_SOURCE_REGISTERS ?= u_trk.open u_trk.taken_valid
+ECO_QUALIFIER ?= u_trk.taken_invalid
+ECO_CHANGED ?= ^u_trk\.lane_result_(found|index\[[0-9]+\]|mmse\[[0-9]+\]|taps\[[0-9]+\])$$
+
+# The change stays below the sixth metal, whose masks and those above are
+# kept.
+ECO_TOP_LAYER ?= M5
+ECO_SETUP_GUARD_PS ?= 0.0
+
+# Tie nets that couple to setup paths under the guard at SS, after the
+# patch, are routed again off the tracks beside those paths. The guard
+# stands half a picosecond over the 10 ps target, since the own timing and
+# sign-off's differ by that much on these paths.
+ECO_GUARD_PS ?= 10.5
+ECO_GUARD_TRACKS ?= 2
+
+# $(1) names the step, $(2) the DEF, $(3) the routed scratch DEF, $(4) the
+# list of nets and $(5) the tie net and victim pairs, if any.
+eco_route = $(ECO_FLOW) run RUN_SCRIPT=$(abspath flow/eco_route.tcl) RUN_LOG_NAME_STEM=6_0_route_$(1) \
+	ECO_ROUTE_DEF=$(ECO_RESULTS)/$(2) ECO_ROUTED_DEF=$(ECO_RESULTS)/$(3) ECO_NETS=$(ECO_REPORTS)/$(4) \
+	ECO_GUARD=$(5) ECO_GUARD_TRACKS=$(ECO_GUARD_TRACKS) ECO_TOP_LAYER=$(ECO_TOP_LAYER) ECO_ROUTE_NAME=6_0_route_$(1)
+
+eco_extract = $(ECO_FLOW) run OPENROAD_EXE=$(EXTRACT_EXE) RUN_SCRIPT=$(abspath flow/extract.tcl) \
+	RUN_LOG_NAME_STEM=6_0_extract_$(1) EXTRACT_DEF=$(2) EXTRACT_SPEF=$(ECO_RESULTS)/$(3)
+
+# Paths under the guard and through the patched nets, before and after
+eco_paths = $(ECO_FLOW) run RUN_SCRIPT=$(abspath flow/eco_guard.tcl) RUN_LOG_NAME_STEM=6_0_paths_$(1) \
+	ECO_GUARD_DEF=$(2) ECO_GUARD_SPEF=$(ECO_RESULTS)/$(3) ECO_SETUP_GUARD_PS=$(ECO_GUARD_PS) \
+	ECO_GUARD_NETS=$(ECO_REPORTS)/guard_path_nets_$(1).txt ECO_NETS=$(ECO_REPORTS)/eco_nets.txt \
+	ECO_THROUGH=$(ECO_REPORTS)/through_$(1).csv
+
+eco_timing = $(ECO_FLOW) run RUN_SCRIPT=$(abspath flow/spare_timing.tcl) RUN_LOG_NAME_STEM=6_0_timing_$(1)_$(2) \
+	SPARES_CORNER=$(1) SPARES_MODE=$(2) SPARES_SPEF=$(ECO_RESULTS)/6_0_eco.spef SPARES_SETUP_GUARD_PS=$(ECO_SETUP_GUARD_PS)
+
+.PHONY: metal-eco
+
+metal-eco: spares
+	$(call when_changed,metal_eco,$(STAMPS)/spares $(ECO_STAGE_FILES), \
+		rm -rf $(foreach kind,results logs reports objects,$(FLOW_WORK)/$(kind)/asap7/$(TOP)/eco) && \
+		mkdir -p $(ECO_RESULTS) $(ECO_REPORTS) && \
+		$(ECO_FLOW) run RUN_SCRIPT=$(abspath flow/eco_patch.tcl) RUN_LOG_NAME_STEM=6_0_patch \
+			ECO_START_DIR=$(SPARES_RESULTS) ECO_SOURCES='$(ECO_SOURCE_REGISTERS)' ECO_QUALIFIER=$(ECO_QUALIFIER) \
+			ECO_CHANGED='$(ECO_CHANGED)' && \
+		$(call eco_route,patch,6_0_eco.def,6_0_scratch.def,eco_nets.txt,) && \
+		python3 scripts/eco_wires.py splice $(ECO_RESULTS)/6_0_eco.def $(ECO_RESULTS)/6_0_scratch.def \
+			$(ECO_RESULTS)/6_0_spliced.def $(ECO_REPORTS)/eco_nets.txt && \
+		$(call eco_extract,start,$(SPARES_RESULTS)/6_final.def,6_0_start.spef) && \
+		$(call eco_extract,patch,$(ECO_RESULTS)/6_0_spliced.def,6_0_patch.spef) && \
+		$(call eco_paths,start,$(SPARES_RESULTS)/6_final.def,6_0_start.spef) && \
+		$(call eco_paths,patch,$(ECO_RESULTS)/6_0_spliced.def,6_0_patch.spef) && \
+		python3 scripts/eco_guard.py $(ECO_RESULTS)/6_0_patch.spef $(ECO_REPORTS)/guard_path_nets_patch.txt \
+			--pairs $(ECO_REPORTS)/guard_pairs.csv --nets $(ECO_REPORTS)/guard_nets.txt \
+			--causes $(ECO_REPORTS)/guard_causes.csv && \
+		$(call eco_route,guard,6_0_spliced.def,6_0_guard_scratch.def,guard_nets.txt,$(ECO_REPORTS)/guard_pairs.csv) && \
+		python3 scripts/eco_wires.py splice $(ECO_RESULTS)/6_0_spliced.def $(ECO_RESULTS)/6_0_guard_scratch.def \
+			$(ECO_RESULTS)/6_0_guarded.def $(ECO_REPORTS)/guard_nets.txt && \
+		$(ECO_FLOW) run RUN_SCRIPT=$(abspath flow/spare_finish.tcl) RUN_LOG_NAME_STEM=6_0_finish \
+			SPARES_SPLICED_DEF=$(ECO_RESULTS)/6_0_guarded.def && \
+		$(call eco_extract,guard,$(ECO_RESULTS)/6_0_guarded.def,6_0_eco.spef) && \
+		$(call eco_paths,guard,$(ECO_RESULTS)/6_0_guarded.def,6_0_eco.spef) && \
+		$(call eco_timing,SS,func) && $(call eco_timing,SS,shift) && \
+		$(call eco_timing,FF,func) && $(call eco_timing,FF,shift) && \
+		cp $(SPARES_RESULTS)/6_final.sdc $(ECO_RESULTS)/6_1_fill.sdc && \
+		cp $(SPARES_RESULTS)/6_final.sdc $(ECO_RESULTS)/6_final.sdc && \
+		$(ECO_FLOW) do-6_report && $(ECO_FLOW) do-gds && \
+		python3 scripts/eco_wires.py compare $(SPARES_RESULTS)/6_final.def $(ECO_RESULTS)/6_final.def \
+			$(ECO_REPORTS)/eco_causes.csv $(ECO_REPORTS)/guard_causes.csv \
+			> $(ECO_REPORTS)/wire_changes.txt || { cat $(ECO_REPORTS)/wire_changes.txt; exit 1; }; \
+		tail -n 1 $(ECO_REPORTS)/wire_changes.txt)
+
+# Registers whose next state changes from release 1.2's synthesized netlist
+# to release 1.3's. The list must be exactly the registers that the stage
+# takes as changed (ECO_CHANGED). It takes about 15 minutes, outside CI.
+ECO_REGISTERS_DIR := $(ECO_BUILD)/registers
+
+
+eco-registers: synth eco-synth
+	$(call netlist_compare,$(ECO_REGISTERS_DIR),$(abspath $(SYNTH_NETLIST)),$(abspath $(SYNTH_DIR)),$(abspath $(ECO_SYNTH_DIR)/$(TOP).v))
+	python3 -c 'import re, sys; pattern = re.compile(sys.argv[1]); \
+		changed = sorted(set(open(sys.argv[2]).read().split())); \
+		registers = [line.split("\t")[0].replace("/", ".", 1) for line in open(sys.argv[3]) if not line.startswith("#")]; \
+		expected = sorted({name for name in registers if pattern.match(name)}); \
+		print(f"eco-registers: {len(changed)} registers differ, {len(expected)} expected"); \
+		sys.exit(0 if changed and changed == expected else 1)' \
+		'$(ECO_CHANGED)' $(ECO_REGISTERS_DIR)/changed.txt $(SYNTH_DIR)/registers.tsv
+
+# Proof of release 1.3's final netlist against release 1.3's RTL. The
+# target has no prerequisites, since its RTL would otherwise reach release
+# 1.2's synthesis too. The netlist comes from release 1.2's synthesis, whose
+# stages give the proof its hints.
+ECO_NETLIST ?= $(ECO_RESULTS)/6_final.v
+ECO_EQUIV_DIR ?= $(BUILD)/equiv_eco
+
+.PHONY: eco-equiv eco-equiv-case
+
+eco-equiv: RTL_FILES = $(ECO_RTL_FILES)
+eco-equiv:
+	$(call prove_equivalence,$(ECO_EQUIV_DIR),$(ECO_NETLIST))
+
+# The same netlist against release 1.2's RTL, registers paired, must be
+# refuted at one of the tracker's changed registers.
+eco-equiv-case:
+	! ( $(call prove_equivalence,$(BUILD)/equiv_eco_case,$(ECO_NETLIST)) )
+	$(call equivalence_refuted,$(BUILD)/equiv_eco_case,u_trk.lane_result_)
 
 $(PLACED_DEF): place
 	$(call when_changed,placed_def,$(STAMPS)/place, \
@@ -414,6 +553,41 @@ signoff-spares: spares
 	$(MAKE) leakage-report-spares
 	$(MAKE) spare-report
 	signoff run signoff/$(TOP)_spares.toml $(SIGNOFF_ARGS)
+
+# Release 1.3 on the ECO variant, with its views on OpenROAD's parasitics as
+# for release 1.2
+views-eco: metal-eco
+	$(MAKE) views VIEWS_LAYOUT=$(ECO_RESULTS) VIEWS_BUILD=$(BUILD)/views_eco VIEWS_PARASITICS=extracted
+
+views-eco-update:
+	@for view in $(TOP)_ss.lib $(TOP)_ff.lib $(TOP)_func.sdc $(TOP)_shift.sdc; do \
+		test -s $(BUILD)/views_eco/$$view || { echo "FAIL views: $(BUILD)/views_eco/$$view does not exist, run make views-eco"; exit 1; }; \
+	done
+	mkdir -p views/eco
+	cp $(addprefix $(BUILD)/views_eco/,$(TOP)_ss.lib $(TOP)_ff.lib $(TOP)_func.sdc $(TOP)_shift.sdc) views/eco/
+
+reports-eco: metal-eco
+	$(MAKE) report-clocks REPORT_DB=$(ECO_RESULTS)/6_final.odb REPORTS_BUILD=$(BUILD)/reports_eco
+	$(MAKE) report-design REPORT_DB=$(ECO_RESULTS)/6_final.odb REPORTS_BUILD=$(BUILD)/reports_eco
+
+# Leakage of release 1.3 against release 1.2, in one run
+leakage-report-eco: metal-eco
+	@mkdir -p $(BUILD)/reports
+	@$(call leakage_report,$(SPARES_RESULTS)/6_final.def,$(ECO_RESULTS)/6_final.def,$(BUILD)/reports/leakage_eco.txt) --spares
+
+trunk-plan-eco: metal-eco
+	$(MAKE) trunk-plan LAYOUT=$(ECO_RESULTS) TRUNK_BUILD=$(BUILD)/trunk_plan_eco \
+		TRUNK_PARASITICS=$(BUILD)/signoff/$(TOP)_eco/parasitics TRUNK_TABLES=$(BUILD)/trunk_plan_eco/tables.rst
+
+signoff-eco: metal-eco eco-synth
+	$(MAKE) views-eco
+	$(MAKE) eco-equiv
+	$(MAKE) fourstate NETLIST=$(ECO_RESULTS)/6_final.v FOURSTATE_DIR=$(NETSIM_DIR)/fourstate_eco
+	$(MAKE) scan-shift NETLIST=$(ECO_RESULTS)/6_final.v SCAN_SPARES=spare_ SCAN_DIR=$(NETSIM_DIR)/scan_shift_eco
+	$(MAKE) reports-eco
+	$(MAKE) leakage-report-eco
+	$(MAKE) spare-report-eco
+	signoff run signoff/$(TOP)_eco.toml $(SIGNOFF_ARGS)
 
 clean:
 	rm -rf $(STAMPS) $(SYNTH_DIR) $(FLOW_WORK) $(BUILD)/sim $(BUILD)/signoff-bench

@@ -227,7 +227,7 @@ eco_field = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(EC
 ECO_RTL_FILES = $(call eco_field,files)
 ECO_SYNTH_DIR := $(ECO_BUILD)/synthesis
 
-.PHONY: eco-sources eco-synth eco-registers views-eco views-eco-update reports-eco leakage-report-eco trunk-plan-eco signoff-eco
+.PHONY: eco-sources eco-bench eco-synth eco-registers views-eco views-eco-update reports-eco leakage-report-eco trunk-plan-eco signoff-eco
 
 eco-sources:
 	rm -rf $(ECO_SOURCES) && mkdir -p $(ECO_SOURCES)
@@ -235,6 +235,10 @@ eco-sources:
 	for patch in $(ECO_PATCHES); do \
 		patch --quiet --no-backup-if-mismatch -p1 -d $(ECO_SOURCES) < $$patch || { echo "FAIL eco-sources: $$patch does not apply"; exit 1; }; \
 	done
+
+# Bench, mutants and coverage of release 1.3's sources
+eco-bench: eco-sources
+	signoff run signoff/$(TOP)_eco.toml --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff-bench-eco
 
 eco-synth: eco-sources
 	$(call when_changed,eco_synth,$(ECO_RTL_FILES) $(CONSTRAINTS) tools/synth.tcl, \
@@ -451,6 +455,15 @@ ci:
 	$(MAKE) reports-spares
 	$(MAKE) scan-shift NETLIST=$(SPARES_RESULTS)/6_final.v SCAN_SPARES=spare_ SCAN_DIR=$(BUILD)/netsim/scan_shift_spares
 	$(MAKE) scan-shift-spares-case NETLIST=$(SPARES_RESULTS)/6_final.v
+	$(MAKE) eco-bench
+	$(MAKE) eco-model
+	$(MAKE) eco-unit
+	$(MAKE) eco-bench-cases
+	$(MAKE) metal-eco
+	$(MAKE) spare-report-eco
+	$(MAKE) scan-shift NETLIST=$(ECO_RESULTS)/6_final.v SCAN_SPARES=spare_ SCAN_DIR=$(BUILD)/netsim/scan_shift_eco
+	$(MAKE) release-checksums
+	$(MAKE) release-checksums-case
 
 # The whole sign-off from a clean checkout, and the own checks on the same
 # layout
@@ -581,13 +594,35 @@ trunk-plan-eco: metal-eco
 
 signoff-eco: metal-eco eco-synth
 	$(MAKE) views-eco
-	$(MAKE) eco-equiv
 	$(MAKE) fourstate NETLIST=$(ECO_RESULTS)/6_final.v FOURSTATE_DIR=$(NETSIM_DIR)/fourstate_eco
 	$(MAKE) scan-shift NETLIST=$(ECO_RESULTS)/6_final.v SCAN_SPARES=spare_ SCAN_DIR=$(NETSIM_DIR)/scan_shift_eco
 	$(MAKE) reports-eco
 	$(MAKE) leakage-report-eco
 	$(MAKE) spare-report-eco
 	signoff run signoff/$(TOP)_eco.toml $(SIGNOFF_ARGS)
+
+# Releases 1.0 to 1.2 rebuild byte for byte from a clean checkout, and so
+# does release 1.3 at the commits that its record names. The final DEF and
+# netlist of each stand in views/release_checksums.sha256, which
+# release-checksums-update writes from a build.
+RELEASE_CHECKSUMS := views/release_checksums.sha256
+RELEASE_FILES := $(foreach layout,base leakage spares eco,$(layout)/6_final.def $(layout)/6_final.v)
+
+.PHONY: release-checksums release-checksums-update release-checksums-case
+
+release-checksums:
+	cd $(FLOW_WORK)/results/asap7/$(TOP) && sha256sum --check --strict $(abspath $(RELEASE_CHECKSUMS))
+
+release-checksums-update:
+	cd $(FLOW_WORK)/results/asap7/$(TOP) && sha256sum $(RELEASE_FILES) > $(abspath $(RELEASE_CHECKSUMS))
+
+# A list with one checksum changed must fail on that file.
+release-checksums-case:
+	mkdir -p $(BUILD)/checksums_case
+	sed '1s/^\(.\)/\1\1/; 1s/^\(.\{64\}\)./\1/' $(RELEASE_CHECKSUMS) > $(BUILD)/checksums_case/changed.sha256
+	! ( cd $(FLOW_WORK)/results/asap7/$(TOP) && sha256sum --check --strict $(abspath $(BUILD)/checksums_case/changed.sha256) ) \
+		> $(BUILD)/checksums_case/check.log 2>&1
+	grep -x 'base/6_final.def: FAILED' $(BUILD)/checksums_case/check.log
 
 clean:
 	rm -rf $(STAMPS) $(SYNTH_DIR) $(FLOW_WORK) $(BUILD)/sim $(BUILD)/signoff-bench

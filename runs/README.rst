@@ -202,6 +202,15 @@ global route was run.
      - not read
      - 0 (DRC deck and LVS pass)
      - 158 groups, 2,824 spare cells, 120,451 standard cells
+   * - Release 1.3: ECO stage, working build
+     - release 1.3's RTL as patches (``15a6891``), flow at ``cecb2c6``
+     - metal-only ECO on release 1.2's final database, own timing on the stage's extraction
+     - met in both modes: worst setup +8.85 ps at SS (``rx_data_out[714]``, the bus outputs read low in the own timing), 61 endpoints under 10.5 ps against 66 before; sign-off's ``equiv``, ``rtl`` and ``frozen`` pass (``--only``)
+     - 0
+     - +3.21
+     - not read
+     - 0 router violations on the touched and guarded nets
+     - 120,451 standard cells, 1 spare used, 24 nets rerouted
 
 Rows from the first route on are timed on the routed database with
 propagated clocks and extracted parasitics, read in one session with both
@@ -212,5 +221,5 @@ engine, Placement of the trial netlist, Clock trees of the first full pass,
 First routing of the full design, Sign-off of the first full pass,
 Closure of the routed design, Sign-off of release 1.0, Mutant survivors of
 the top-level testbench, Unknown values from an all-unknown start,
-Leakage recovery of release 1.1, Parasitics of the hand-off views, and Spare
-cells of release 1.2.
+Leakage recovery of release 1.1, Parasitics of the hand-off views, Spare
+cells of release 1.2, and Metal-only ECO of release 1.3.

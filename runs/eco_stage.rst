@@ -193,22 +193,43 @@ Proofs and failing cases
      - Result
    * - Sign-off ``equiv``: final netlist against release 1.3's synthesized one
      - pass, 6 of 6 items (``--only equiv,rtl,frozen`` on the working build)
+   * - Sign-off ``rtl``: final netlist against release 1.3's RTL
+     - pass, 7 of 7 items, 97 of 68,776 points on 20,000 random cycles
    * - Sign-off ``frozen`` against release 1.2's final DEF
-     - pass, 15 of 15 items
+     - pass, 15 of 15 items (V5 and M6 to M9 kept); 0 cells added, removed,
+       resized or moved, 24 nets rerouted
    * - Locked bench on release 1.3's RTL (``make eco-bench-cases``)
      - fails as it must in its "all invalid" step: ``all invalid RESULT 0x017 read 000000000, expected 400000000``
    * - Release 1.3's bench on release 1.2's tracker (same target)
      - fails as it must in "invalid first" and "one invalid" (order test) and "all invalid" (registers test)
+
+Sign-off's slack check on the working build (``--only slack``) passes 36 of
+36 items. Its worst setup at SS is +9.97 ps, on the engine multiplier path
+``lanes[3].u_hi_mult.operand[7]`` to ``sum_q[22]``, against +9.83 ps for
+release 1.2 (``u_corr.entry[53][32]``, now above it) and +10.04 ps for release
+1.1. Worst hold at FF is +3.20 ps. The release's own +10 ps target is missed
+by 0.03 ps after this one attempt. The own timing agrees on the path (9.95
+ps): its data nets no longer couple to any tie net, and what is left of the
+loss against release 1.1 comes from its launch clock (0.04 ps at the
+``clk_core`` west trunk) and from neighbours that release 1.2's spare stage
+rewired.
 
 Not done
 --------
 
 The own proof of the final netlist against release 1.3's RTL (``make
 eco-equiv``) did not end. With release 1.2's synthesis stages as hints, with
-none, and with 1,800 s of budget it stopped undecided, reporting 560
+none, with 1,800 s of budget, and with registers left unset after reset as
+the checker suggested, it stopped undecided each time, reporting 560
 registers of the reference (``u_corr.magnitude_or`` among them) without a
-partner, while the same proof of release 1.2's netlist against release 1.2's
-RTL ends equivalent in 68 s. Sign-off's ``equiv`` and ``rtl`` checks stand in
-for it, and it is listed as open. The stage does not yet report the coupling
+partner. The case against release 1.2's RTL (``make eco-equiv-case``) stopped
+the same way, so it names no changed register and does not count as the
+refuted case. The proof of release 1.2's netlist against release 1.2's RTL
+ends equivalent in 68 s, so the patched netlist itself upsets the register
+pairing, and we have not found how. Sign-off's ``equiv`` (against release
+1.3's synthesized netlist) and ``rtl`` (against release 1.3's RTL, 97 of
+68,776 points on random cycles, the multiplier accumulators) pass and stand
+in for it. Both proofs are left out of CI and ``make signoff-eco`` until they
+end. The stage does not yet report the coupling
 left after the guard itself; the figures above come from running
 ``scripts/eco_guard.py`` on the stage's final extraction by hand.

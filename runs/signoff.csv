@@ -15,6 +15,22 @@ sarez_lto,setup_slack_ns,0.016498
 sarez_lto,synth_cells,97618
 sarez_lto,timed_endpoints,93356
 sarez_lto,wire_length_um,1.36927e+06
+sarez_lto_eco,aspect_ratio,2.02478
+sarez_lto_eco,bench_candidate_cycles,897
+sarez_lto_eco,bench_list_cycles,43199
+sarez_lto_eco,cell_area_um2,18438.4
+sarez_lto_eco,core_area_um2,121707
+sarez_lto_eco,die_area_um2,124934
+sarez_lto_eco,excepted_endpoints,2664
+sarez_lto_eco,exceptions,16
+sarez_lto_eco,hold_slack_ns,0.003196
+sarez_lto_eco,max_delays_ns,15.4621
+sarez_lto_eco,period_ns,0.7092
+sarez_lto_eco,power_mw,133.234
+sarez_lto_eco,setup_slack_ns,0.00997
+sarez_lto_eco,synth_cells,96568
+sarez_lto_eco,timed_endpoints,93356
+sarez_lto_eco,wire_length_um,1.37111e+06
 sarez_lto_leakage,aspect_ratio,2.02478
 sarez_lto_leakage,bench_candidate_cycles,897
 sarez_lto_leakage,bench_list_cycles,43199

@@ -139,5 +139,59 @@ The GDS records its dates, so its checksum holds for one build only.
 Verdict
 -------
 
-The README's section Release 1.3 gives the state of sign-off, the figures
-and what stays open.
+The whole sign-off run of ``signoff/sarez_lto_eco.toml`` with ``--record -j
+8`` from a clean checkout of ``06ddc93`` ended in SIGNOFF PASS (30 checks
+passed, lock included; antenna, levels, faults and record not applicable)
+and wrote its rows of ``runs/signoff.csv``. The run with ``--release`` has
+not been made, so release 1.3 is not released yet. Its worst setup at SS is
++9.97 ps against the release's +10 ps target, and the own proof of the
+final netlist against release 1.3's RTL ends undecided, while sign-off's
+``equiv`` and ``rtl`` pass.
+
+Figures
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.2
+     - Release 1.3
+   * - Worst setup at SS, func (sign-off's record runs)
+     - +9.83 ps (``u_corr.entry[53][32]``)
+     - +9.97 ps (engine multiplier ``sum_q[22]``)
+   * - Worst setup at SS, shift
+     - +6,353 ps
+     - +6,353.5 ps
+   * - Worst hold at FF
+     - +3.22 ps
+     - +3.20 ps
+   * - ``power_mw``, workload at TT
+     - 133.234 mW
+     - 133.234 mW
+   * - ``leakage_power_mw`` at TT
+     - 2.819 mW
+     - 2.819 mW
+   * - IR drop, worst rail
+     - 15.63 mV (2.23%)
+     - 15.63 mV (2.23%)
+   * - Standard-cell leakage at SS, own report; SLVT share
+     - 1,177.1 uW; 2.93%
+     - 1,177.1 uW (100.00%); 2.93%
+   * - Workload and idle power at TT (trunk plan tables)
+     - 86.9963 / 49.1054 mW
+     - 86.9963 / 49.1053 mW
+   * - Clock insertion and skew (own clock report)
+     - 
+     - unchanged at 0.1 ps
+   * - Regional gate enables, worst setup at SS / hold at FF
+     - 200.3 / 149.3 ps
+     - 199.5 / 149.3 ps
+   * - Wire length (sign-off)
+     - 1,371,059 um
+     - 1,371,111 um
+
+Open
+----
+
+The README's Status section lists what stays open for release 1.3.

@@ -211,6 +211,15 @@ global route was run.
      - not read
      - 0 router violations on the touched and guarded nets
      - 120,451 standard cells, 1 spare used, 24 nets rerouted
+   * - Release 1.3: record run from a clean checkout
+     - release 1.3's RTL as patches (``15a6891``), flow at ``cecb2c6``, checkout ``06ddc93``
+     - ECO stage, whole sign-off with ``--record``
+     - met in both modes at both corners: worst setup +9.97 ps at the engine multiplier's ``sum_q[22]``, 0.03 ps short of the release's +10 ps target
+     - 0
+     - +3.20
+     - not read
+     - 0 (DRC deck and LVS pass)
+     - 120,451 standard cells, 1 spare used, 24 nets rerouted
 
 Rows from the first route on are timed on the routed database with
 propagated clocks and extracted parasitics, read in one session with both

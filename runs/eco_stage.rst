@@ -208,11 +208,33 @@ Sign-off's slack check on the working build (``--only slack``) passes 36 of
 ``lanes[3].u_hi_mult.operand[7]`` to ``sum_q[22]``, against +9.83 ps for
 release 1.2 (``u_corr.entry[53][32]``, now above it) and +10.04 ps for release
 1.1. Worst hold at FF is +3.20 ps. The release's own +10 ps target is missed
-by 0.03 ps after this one attempt. The own timing agrees on the path (9.95
+by 0.03 ps after this one attempt. The run with ``--release`` was not made. The own timing agrees on the path (9.95
 ps): its data nets no longer couple to any tie net, and what is left of the
 loss against release 1.1 comes from its launch clock (0.04 ps at the
 ``clk_core`` west trunk) and from neighbours that release 1.2's spare stage
 rewired.
+
+Sign-off
+--------
+
+The whole sign-off run with ``--record -j 8`` from a clean checkout of
+``06ddc93`` (``make signoff-eco``) ended in SIGNOFF PASS after about 2 hours 10
+minutes, beside other runs on the machine:
+
+.. code-block:: text
+
+   PASS  equiv        6 of 6 items passed, 686 s
+   PASS  frozen       15 of 15 items passed, 1025 s
+   PASS  slack        36 of 36 items passed, 1421 s
+   PASS  rtl          7 of 7 items passed, 2573 s
+   PASS  gatesim      24 of 24 items passed, 4343 s
+   PASS  mutants      2 of 2 items passed, 5812 s
+   PASS  drc          3 of 3 items passed, 6146 s
+   SIGNOFF PASS sarez_lto_eco: 30 passed; not applicable: antenna, levels, faults, record
+
+Its slack and ``power_mw`` equal those of the ``--only`` runs on the
+working build (+9.97 ps setup at SS, +3.20 ps hold at FF, 133.234 mW), since
+the clean checkout rebuilt the same final DEF.
 
 Not done
 --------

@@ -44,6 +44,7 @@ FLOW_TOOL_VARIABLES = OPENROAD_EXE=$(PNR_EXE)
 EQUIV_WALL_SECONDS ?= 600
 EQUIV_THREADS ?= 3
 EQUIV_HINTS ?= 'in/stages'
+EQUIV_STAGES ?= $(SYNTH_DIR)/stages
 comma := ,
 space := $(subst ,, )
 quoted_list = $(subst $(space),$(comma)$(space),$(strip $(patsubst %,'%',$(1))))
@@ -81,8 +82,15 @@ prove_equivalence = $(shell mkdir -p $(1))$(file >$(1)/job.yaml,$(equivalence_jo
 		EQUIV_DATABASE=$(abspath $(2)) EQUIV_VERILOG=$(abspath $(1))/layout.v && ) \
 	python3 $(TOOLS_DIR)/equiv_netlist.py --top $(TOP) --inner scan_out $(foreach lef,$(CELL_LEFS),--lef $(lef)) \
 		$(if $(filter %.odb,$(2)),$(1)/layout.v,$(2)) $(1)/in/netlist.v && \
-	cp -r $(SYNTH_DIR)/stages $(1)/in/stages && \
+	cp -r $(EQUIV_STAGES) $(1)/in/stages && \
 	cd $$(realpath $(1)) && eqcheck --config job.yaml
+
+# Hints for a netlist that a metal ECO changed: the base synthesis stages with
+# the condition $(3) gated by the complement of register $(4), as the patch
+# does, in each stage. $(5) is the flag register that the condition sets.
+# The hints are only a guide, so a wrong gate leaves the proof open and never
+# passes it.
+eco_stages = python3 $(TOOLS_DIR)/eco_stages.py --condition $(3) --qualifier $(4) --flag $(5) $(1) $(2)
 
 # A case that the proof must reject ends in a difference at an output that
 # starts with $(2), not in no answer or a refused input.

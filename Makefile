@@ -339,20 +339,31 @@ eco-registers: synth eco-synth
 		'$(ECO_CHANGED)' $(ECO_REGISTERS_DIR)/changed.txt $(SYNTH_DIR)/registers.tsv
 
 # Proof of release 1.3's final netlist against release 1.3's RTL. The
-# target has no prerequisites, since its RTL would otherwise reach release
-# 1.2's synthesis too. The netlist comes from release 1.2's synthesis, whose
-# stages give the proof its hints.
+# target depends on no other target, since its RTL would otherwise reach
+# release 1.2's synthesis too. The netlist comes from release 1.2's
+# synthesis. Its stages guide the proof once the tracker's update condition
+# is gated in each of them as the spare AND2 gates it, because with the
+# stages as synthesized the proof stays open at the changed registers.
 ECO_NETLIST ?= $(ECO_RESULTS)/6_final.v
 ECO_EQUIV_DIR ?= $(BUILD)/equiv_eco
+ECO_EQUIV_STAGES := $(ECO_BUILD)/equiv_stages
+ECO_CONDITION ?= u_trk.better
+ECO_FLAG ?= u_trk.lane_result_found
 
 .PHONY: eco-equiv eco-equiv-case
 
+$(ECO_EQUIV_STAGES)/ladder.txt: $(SYNTH_DIR)/stages/ladder.txt tools/eco_stages.py
+	$(call eco_stages,$(SYNTH_DIR)/stages,$(ECO_EQUIV_STAGES),$(ECO_CONDITION),$(ECO_QUALIFIER),$(ECO_FLAG))
+
 eco-equiv: RTL_FILES = $(ECO_RTL_FILES)
-eco-equiv:
+eco-equiv: EQUIV_STAGES = $(ECO_EQUIV_STAGES)
+eco-equiv: $(ECO_EQUIV_STAGES)/ladder.txt
 	$(call prove_equivalence,$(ECO_EQUIV_DIR),$(ECO_NETLIST))
 
-# The same netlist against release 1.2's RTL, registers paired, must be
-# refuted at one of the tracker's changed registers.
+# The same netlist against release 1.2's RTL must be refuted at one of the
+# tracker's changed registers. It ends undecided today, since a difference
+# needs an open lane and an invalid engine result, which no short trace from
+# reset reaches, so it stays out of CI.
 eco-equiv-case:
 	! ( $(call prove_equivalence,$(BUILD)/equiv_eco_case,$(ECO_NETLIST)) )
 	$(call equivalence_refuted,$(BUILD)/equiv_eco_case,u_trk.lane_result_)
@@ -460,6 +471,7 @@ ci:
 	$(MAKE) eco-unit
 	$(MAKE) eco-bench-cases
 	$(MAKE) metal-eco
+	$(MAKE) eco-equiv
 	$(MAKE) spare-report-eco
 	$(MAKE) scan-shift NETLIST=$(ECO_RESULTS)/6_final.v SCAN_SPARES=spare_ SCAN_DIR=$(BUILD)/netsim/scan_shift_eco
 	$(MAKE) release-checksums

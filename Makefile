@@ -598,7 +598,8 @@ reports-eco: metal-eco
 # Leakage of release 1.3 against release 1.2, in one run
 leakage-report-eco: metal-eco
 	@mkdir -p $(BUILD)/reports
-	@$(call leakage_report,$(SPARES_RESULTS)/6_final.def,$(ECO_RESULTS)/6_final.def,$(BUILD)/reports/leakage_eco.txt) --spares
+	@$(call leakage_report,$(SPARES_RESULTS)/6_final.def,$(ECO_RESULTS)/6_final.def,$(BUILD)/reports/leakage_eco.txt) --spares \
+		--releases "release 1.2" "release 1.3" --ss-ratio 1.01
 
 trunk-plan-eco: metal-eco
 	$(MAKE) trunk-plan LAYOUT=$(ECO_RESULTS) TRUNK_BUILD=$(BUILD)/trunk_plan_eco \

@@ -416,11 +416,18 @@ def main():
     parser.add_argument("--output", required=True, help="copy of the report")
     parser.add_argument("--spares", action="store_true",
                         help="the new DEF adds spare cells in fill sites (release 1.2 against release 1.1)")
+    parser.add_argument("--releases", nargs=2, metavar=("BASE", "NEW"),
+                        help="names of the two releases in the report, for a later pair")
+    parser.add_argument("--ss-ratio", type=float, help="largest leakage at SS of the new release over the base")
     arguments = parser.parse_args()
     global RELEASES, LEAKAGE_SS_RATIO
     if arguments.spares:
         RELEASES = SPARE_RELEASES
         LEAKAGE_SS_RATIO = SPARE_LEAKAGE_SS_RATIO
+    if arguments.releases:
+        RELEASES = tuple(arguments.releases)
+    if arguments.ss_ratio is not None:
+        LEAKAGE_SS_RATIO = arguments.ss_ratio
 
     os.makedirs(os.path.dirname(os.path.abspath(arguments.output)), exist_ok=True)
     report = open(arguments.output, "w")

@@ -264,15 +264,42 @@ ECO_SETUP_GUARD_PS ?= 0.0
 # Tie nets that couple to setup paths under the guard at SS, after the
 # patch, are routed again off the tracks beside those paths. The guard
 # stands half a picosecond over the 10 ps target, since the own timing and
-# sign-off's differ by that much on these paths.
+# sign-off's differ by that much on these paths. What is left after the
+# guard, couplings and crossings on adjacent layers, is reported.
 ECO_GUARD_PS ?= 10.5
 ECO_GUARD_TRACKS ?= 2
+
+# With ECO_GUARD_ACROSS = 1 the guard also takes tie nets that cross a
+# guarded path's wire on the next layer, and blocks the layers above and
+# below its wires. Released layouts are built with 0 (run record Metal-only
+# ECO of release 1.3, Setup guard).
+ECO_GUARD_ACROSS ?= 0
+
+# With ECO_GUARD_ROUNDS = 2 the guarded layout is extracted again, and the
+# tie nets that still couple to or cross a guarded path are routed once more,
+# with their first round's victims blocked as well. A tie net that this round
+# leaves with a violation keeps its first round's wiring.
+ECO_GUARD_ROUNDS ?= 1
+eco_guard_again = $(call eco_extract,again,$(ECO_RESULTS)/6_0_guarded.def,6_0_again.spef) && \
+	python3 scripts/eco_guard.py $(ECO_RESULTS)/6_0_again.spef $(ECO_REPORTS)/guard_path_nets_patch.txt \
+		--def $(ECO_RESULTS)/6_0_guarded.def --previous $(ECO_REPORTS)/guard_pairs.csv \
+		--pairs $(ECO_REPORTS)/guard_pairs_again.csv --nets $(ECO_REPORTS)/guard_nets_again.txt \
+		--causes $(ECO_REPORTS)/guard_causes_again.csv && \
+	mv $(ECO_RESULTS)/6_0_guarded.def $(ECO_RESULTS)/6_0_guarded_once.def && \
+	{ $(call eco_route,again,6_0_guarded_once.def,6_0_again_scratch.def,guard_nets_again.txt,$(ECO_REPORTS)/guard_pairs_again.csv) || \
+		{ test -s $(ECO_REPORTS)/6_0_route_again_failed.txt && \
+		python3 scripts/eco_guard.py --drop $(ECO_REPORTS)/6_0_route_again_failed.txt \
+			$(ECO_REPORTS)/guard_nets_again.txt $(ECO_REPORTS)/guard_pairs_again.csv && \
+		$(call eco_route,again,6_0_guarded_once.def,6_0_again_scratch.def,guard_nets_again.txt,$(ECO_REPORTS)/guard_pairs_again.csv); }; } && \
+	python3 scripts/eco_wires.py splice $(ECO_RESULTS)/6_0_guarded_once.def $(ECO_RESULTS)/6_0_again_scratch.def \
+		$(ECO_RESULTS)/6_0_guarded.def $(ECO_REPORTS)/guard_nets_again.txt
 
 # $(1) names the step, $(2) the DEF, $(3) the routed scratch DEF, $(4) the
 # list of nets and $(5) the tie net and victim pairs, if any.
 eco_route = $(ECO_FLOW) run RUN_SCRIPT=$(abspath flow/eco_route.tcl) RUN_LOG_NAME_STEM=6_0_route_$(1) \
 	ECO_ROUTE_DEF=$(ECO_RESULTS)/$(2) ECO_ROUTED_DEF=$(ECO_RESULTS)/$(3) ECO_NETS=$(ECO_REPORTS)/$(4) \
-	ECO_GUARD=$(5) ECO_GUARD_TRACKS=$(ECO_GUARD_TRACKS) ECO_TOP_LAYER=$(ECO_TOP_LAYER) ECO_ROUTE_NAME=6_0_route_$(1)
+	ECO_GUARD=$(5) ECO_GUARD_TRACKS=$(ECO_GUARD_TRACKS) ECO_GUARD_ACROSS=$(ECO_GUARD_ACROSS) \
+	ECO_TOP_LAYER=$(ECO_TOP_LAYER) ECO_ROUTE_NAME=6_0_route_$(1)
 
 eco_extract = $(ECO_FLOW) run OPENROAD_EXE=$(EXTRACT_EXE) RUN_SCRIPT=$(abspath flow/extract.tcl) \
 	RUN_LOG_NAME_STEM=6_0_extract_$(1) EXTRACT_DEF=$(2) EXTRACT_SPEF=$(ECO_RESULTS)/$(3)
@@ -303,15 +330,20 @@ metal-eco: spares
 		$(call eco_paths,start,$(SPARES_RESULTS)/6_final.def,6_0_start.spef) && \
 		$(call eco_paths,patch,$(ECO_RESULTS)/6_0_spliced.def,6_0_patch.spef) && \
 		python3 scripts/eco_guard.py $(ECO_RESULTS)/6_0_patch.spef $(ECO_REPORTS)/guard_path_nets_patch.txt \
+			$(if $(filter 1,$(ECO_GUARD_ACROSS)),--def $(ECO_RESULTS)/6_0_spliced.def) \
 			--pairs $(ECO_REPORTS)/guard_pairs.csv --nets $(ECO_REPORTS)/guard_nets.txt \
 			--causes $(ECO_REPORTS)/guard_causes.csv && \
 		$(call eco_route,guard,6_0_spliced.def,6_0_guard_scratch.def,guard_nets.txt,$(ECO_REPORTS)/guard_pairs.csv) && \
 		python3 scripts/eco_wires.py splice $(ECO_RESULTS)/6_0_spliced.def $(ECO_RESULTS)/6_0_guard_scratch.def \
 			$(ECO_RESULTS)/6_0_guarded.def $(ECO_REPORTS)/guard_nets.txt && \
+		$(if $(filter 2,$(ECO_GUARD_ROUNDS)),$(eco_guard_again) && ) \
 		$(ECO_FLOW) run RUN_SCRIPT=$(abspath flow/spare_finish.tcl) RUN_LOG_NAME_STEM=6_0_finish \
 			SPARES_SPLICED_DEF=$(ECO_RESULTS)/6_0_guarded.def && \
 		$(call eco_extract,guard,$(ECO_RESULTS)/6_0_guarded.def,6_0_eco.spef) && \
 		$(call eco_paths,guard,$(ECO_RESULTS)/6_0_guarded.def,6_0_eco.spef) && \
+		python3 scripts/eco_guard.py $(ECO_RESULTS)/6_0_eco.spef $(ECO_REPORTS)/guard_path_nets_patch.txt \
+			--def $(ECO_RESULTS)/6_0_guarded.def --pairs $(ECO_REPORTS)/guard_pairs_left.csv \
+			--nets $(ECO_REPORTS)/guard_nets_left.txt --causes $(ECO_REPORTS)/guard_causes_left.csv && \
 		$(call eco_timing,SS,func) && $(call eco_timing,SS,shift) && \
 		$(call eco_timing,FF,func) && $(call eco_timing,FF,shift) && \
 		cp $(SPARES_RESULTS)/6_final.sdc $(ECO_RESULTS)/6_1_fill.sdc && \
@@ -319,6 +351,7 @@ metal-eco: spares
 		$(ECO_FLOW) do-6_report && $(ECO_FLOW) do-gds && \
 		python3 scripts/eco_wires.py compare $(SPARES_RESULTS)/6_final.def $(ECO_RESULTS)/6_final.def \
 			$(ECO_REPORTS)/eco_causes.csv $(ECO_REPORTS)/guard_causes.csv \
+			$(if $(filter 2,$(ECO_GUARD_ROUNDS)),$(ECO_REPORTS)/guard_causes_again.csv) \
 			> $(ECO_REPORTS)/wire_changes.txt || { cat $(ECO_REPORTS)/wire_changes.txt; exit 1; }; \
 		tail -n 1 $(ECO_REPORTS)/wire_changes.txt)
 

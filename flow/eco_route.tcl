@@ -62,10 +62,30 @@ if {[info exists ::env(ECO_GUARD)] && $::env(ECO_GUARD) ne ""} {
 # Each victim shape on the first four metals near its tie net's pins gets
 # a blockage ECO_GUARD_TRACKS tracks wider on each side, on its own layer,
 # so that the tie net takes no track next to it.
+#
+# With ECO_GUARD_ACROSS set, shapes up to the ECO's top layer are guarded,
+# and the layers above and below each shape are blocked over it too, since
+# a crossing adds to the victim's ground capacitance where the SPEF shows
+# no coupling. The first metal is left open for the spares' pins.
 set tracks [expr {[info exists ::env(ECO_GUARD_TRACKS)] ? $::env(ECO_GUARD_TRACKS) : 2}]
+set guard_across [expr {[info exists ::env(ECO_GUARD_ACROSS)] && $::env(ECO_GUARD_ACROSS) eq "1"}]
+set guarded_layers {}
+foreach layer [$tech getLayers] {
+    if {[$layer getType] ne "ROUTING"} {
+        continue
+    }
+    if {!$guard_across && [$layer getName] ni {M1 M2 M3 M4}} {
+        break
+    }
+    lappend guarded_layers $layer
+    if {[$layer getName] eq $::env(ECO_TOP_LAYER)} {
+        break
+    }
+}
 set item [odb::dbWireShapeItr]
 set shape [odb::dbShape]
 set blockages 0
+set across 0
 foreach pair $guards {
     lassign $pair tie victim
     set x0 1e12
@@ -86,7 +106,8 @@ foreach pair $guards {
             continue
         }
         set layer [$shape getTechLayer]
-        if {[$layer getName] ni {M1 M2 M3 M4}} {
+        set index [lsearch -exact $guarded_layers $layer]
+        if {$index < 0} {
             continue
         }
         if {[$shape xMax] < $x0 - $reach || [$shape xMin] > $x1 + $reach
@@ -102,9 +123,20 @@ foreach pair $guards {
                 [expr {[$shape xMax] + $pitch}] [$shape yMax]
         }
         incr blockages
+        if {!$guard_across} {
+            continue
+        }
+        foreach neighbour [list [expr {$index - 1}] [expr {$index + 1}]] {
+            if {$neighbour < 1 || $neighbour >= [llength $guarded_layers]} {
+                continue
+            }
+            odb::dbObstruction_create $block [lindex $guarded_layers $neighbour] [$shape xMin] [$shape yMin] \
+                [$shape xMax] [$shape yMax]
+            incr across
+        }
     }
 }
-puts "eco: [llength $guards] guarded pairs, $blockages blockages beside their victims"
+puts "eco: [llength $guards] guarded pairs, $blockages blockages beside their victims, $across across them"
 
 # Held wires
 set held 0
@@ -171,6 +203,7 @@ if {[llength $all_sources] != $listed} {
 # A routed net that crosses one has taken a track beside its victim after
 # all, which costs coupling and no rule.
 set violations 0
+set violating {}
 set beside_blockages 0
 set crossings 0
 foreach sources $all_sources {
@@ -183,6 +216,12 @@ foreach sources $all_sources {
     }
     if {![string match *obstruction* $sources] || [llength $nets] != 1} {
         incr violations
+        foreach name $nets {
+            set name [string map {\\ {}} [string range $name 4 end]]
+            if {[dict exists $routed $name]} {
+                lappend violating $name
+            }
+        }
     } elseif {$own} {
         incr crossings
     } else {
@@ -192,6 +231,9 @@ foreach sources $all_sources {
 puts "eco: $beside_blockages reported violations are between held wires and this session's blockages"
 puts "eco: $crossings times a routed net crosses a blockage"
 if {$violations > 0} {
+    set failed [open $::env(REPORTS_DIR)/$::env(ECO_ROUTE_NAME)_failed.txt w]
+    puts $failed [join [lsort -unique $violating] \n]
+    close $failed
     fail "$violations routing violations are left, see $::env(ECO_ROUTE_NAME)_drc.rpt"
 }
 puts "eco: [dict size $routed] nets routed up to $::env(ECO_TOP_LAYER)"

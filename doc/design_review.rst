@@ -170,7 +170,8 @@ release 1.3, which fixes F1 in metal.
      - Serious
      - The proof is run with registers paired, and it must end refuted,
        naming the changed registers.
-     - The recorded failing proof with registers paired
+     - Not met: ``make eco-equiv-case`` with registers paired still ends
+       undecided, and the failing benches (``make eco-bench-cases``) stand in
    * - E4
      - Release 1.3's RTL, model and testbench were planned as files beside
        the frozen ones, while an ECO's RTL or test change must be a patch that

@@ -142,10 +142,12 @@ Verdict
 The whole sign-off run of ``signoff/sarez_lto_eco.toml`` with ``--record -j
 8`` from a clean checkout of ``06ddc93`` ended in SIGNOFF PASS (30 checks
 passed, lock included; antenna, levels, faults and record not applicable)
-and wrote its rows of ``runs/signoff.csv``. The run with ``--release`` has
-not been made, so release 1.3 is not released yet. Its worst setup at SS is
-+9.97 ps against the release's +10 ps target, and the own proof of the
-final netlist against release 1.3's RTL ends undecided, while sign-off's
+and wrote its rows of ``runs/signoff.csv``. The run with ``--release -j 8``
+from a clean checkout of ``341bb56`` ended in SIGNOFF PASS (31 checks
+passed, the record check 18 of 18, nothing open) and rebuilt the same final
+DEF and netlist, so release 1.3 is released. Its worst setup at SS is +9.97
+ps against the release's own +10 ps target, which stays open. The own proof
+of the final netlist against release 1.3's RTL is EQUIVALENT, and sign-off's
 ``equiv`` and ``rtl`` pass.
 
 Figures

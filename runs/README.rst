@@ -220,6 +220,33 @@ global route was run.
      - not read
      - 0 (DRC deck and LVS pass)
      - 120,451 standard cells, 1 spare used, 24 nets rerouted
+   * - Release 1.3: release run from a clean checkout
+     - release 1.3's RTL as patches (``15a6891``), flow at ``cecb2c6``, checkout ``341bb56`` (record at ``1faf937``)
+     - ECO stage, whole sign-off with ``--release``
+     - met in both modes at both corners, as in the record run (+9.97 ps); the record check passed
+     - 0
+     - +3.20
+     - not read
+     - 0 (DRC deck and LVS pass)
+     - 120,451 standard cells, 1 spare used, 24 nets rerouted
+   * - Release 1.3: guard across crossings (``ECO_GUARD_ACROSS=1``), working build
+     - flow of this commit, not released
+     - ECO stage, sign-off's ``--only slack``
+     - met in both modes at both corners: worst setup +10.000 ps at ``sum_q[22]``
+     - 0
+     - +3.33
+     - not read
+     - 0 router violations
+     - 120,451 standard cells, 1 spare used, 35 nets rerouted
+   * - Release 1.3: same, two guard rounds (``ECO_GUARD_ROUNDS=2``), working build
+     - flow of this commit, not released
+     - ECO stage, sign-off's ``--only slack``
+     - met in both modes at both corners: worst setup +10.026 ps at ``sum_q[22]``
+     - 0
+     - +3.33
+     - not read
+     - 0 router violations
+     - 120,451 standard cells, 1 spare used, 35 nets rerouted
 
 Rows from the first route on are timed on the routed database with
 propagated clocks and extracted parasitics, read in one session with both

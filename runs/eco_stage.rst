@@ -138,10 +138,13 @@ left no other way.
      - 19
      - 0.431 fF
 
-Four of the 24 tie nets came back on the same tracks. The wire comparison of
-release 1.2's and release 1.3's final DEF (``wire_changes.txt``) finds one
-new net, 23 nets with other wiring and 3 with other pins, each with its
-cause, and no other change:
+The stage reports what is left after the guard in the same way
+(``guard_pairs_left.csv``): the 38 couplings above, and 65 crossings of a
+tie net and a guarded net on adjacent layers, by 28 tie nets, which the
+released guard does not look for. Four of the 24 tie nets came back on the
+same tracks. The wire comparison of release 1.2's and release 1.3's final
+DEF (``wire_changes.txt``) finds one new net, 23 nets with other wiring and
+3 with other pins, each with its cause, and no other change:
 
 .. code-block:: text
 
@@ -179,9 +182,77 @@ budget from the early clock arrival, where sign-off takes the late one (run
 record Parasitics of the hand-off views). Among the register paths, the
 engine multiplier path to ``lanes[3].u_hi_mult.sum_q[22]`` reads 9.95 ps
 after the guard, against 9.86 ps after the patch and 10.02 ps on release
-1.1's layout. What is left of its loss comes from the launch clock (0.04 ps
-at the trunk) and from wires of release 1.2 that the spare stage moved beside
-its nets, not from tie nets, which no longer couple to it.
+1.1's layout. No tie net couples to it any more, but one crosses its
+nets (Attempts at the setup target).
+
+Attempts at the setup target
+----------------------------
+
+The release misses its +10 ps setup target by 0.03 ps on one path,
+``lanes[3].u_hi_mult.operand[7]`` to ``sum_q[22]``. We timed that path on
+releases 1.1, 1.2 and 1.3 with the stage's extraction of each final DEF
+(``flow/path_compare.tcl``) and compared the caps of its nets in the SPEF.
+The clock arrivals differ by under 0.05 ps and cancel between launch and
+capture. The whole loss against release 1.1 sits on net
+``engine[0].u_engine._17666_`` (``_58125_/SN``): its wiring is unchanged,
+but its capacitance rose from 0.1436 to 0.1462 fF, which costs 0.07 ps on
+the weak full-adder output. The cause is the tie net of group
+``c056r083``. Its first guard took it off the tracks beside the net, and its
+new route crosses the net's M3 wire on M2 and M4. The extraction puts such
+a crossing into the victim's ground capacitance, so the SPEF shows no
+coupling and the guard, which reads coupling only, cannot see it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Attempt
+     - What it changes
+     - Own timing of the path
+     - Sign-off, worst setup at SS
+   * - 1, released: tie nets that couple to paths under 10.5 ps are routed off the tracks beside them
+     - 24 tie nets
+     - +9.98 ps
+     - +9.97 ps (record and release runs)
+   * - 2: ``ECO_GUARD_ACROSS=1`` also takes tie nets that cross a victim on the next layer (``scripts/eco_guard.py --def``) and blocks the layers above and below the victims' wires
+     - 33 tie nets, 35 nets changed in all
+     - +10.01 ps
+     - +10.000 ps, hold +3.33 ps (``--only slack`` on the working build)
+   * - 2, with every path net near a rerouted tie blocked
+     - 976 victims
+     - not timed
+     - not routed: one V4 cut-spacing violation on ``spare_c066r099_tie`` stayed after re-routing from new guides
+   * - 3: ``ECO_GUARD_ROUNDS=2`` extracts the guarded layout again and routes the tie nets that still couple or cross once more
+     - 27 tie nets in the second round, ``spare_c066r099_tie`` kept at its first round after a cut-spacing violation; 35 nets changed in all
+     - +10.04 ps
+     - +10.026 ps, hold +3.33 ps (same)
+
+.. code-block:: text
+
+   ECO_GUARD_ACROSS=1:                    PASS  slack  36 of 36 items passed, 870 s
+                                          figures: period_ns=0.7092 setup_slack_ns=0.01 hold_slack_ns=0.003332
+   ECO_GUARD_ACROSS=1 ECO_GUARD_ROUNDS=2: PASS  slack  36 of 36 items passed, 644 s
+                                          figures: period_ns=0.7092 setup_slack_ns=0.010026 hold_slack_ns=0.003333
+
+Both new settings pass the wire comparison with a cause for each of the 35
+changed nets. After attempt 2, 49 couplings (0.901 fF) and 47 crossings of
+tie nets and guarded nets are left, and after attempt 3, 46 couplings
+(0.955 fF) and 34 crossings. A tie net that a round leaves with a routing
+violation keeps its earlier wiring (``scripts/eco_guard.py --drop``).
+
+Attempt 2 meets the target exactly at sign-off's resolution. It removes
+the ``c056r083`` crossing, but the new routes of other tie nets still add
+0.0008 and 0.0005 fF to ``_17664_`` and ``_17666_``, where they now cross
+nets that were not their victims before. The clock trunk reads 0.15 ps
+later at both launch and capture, which cancels on this path. Blocking every
+path net near every rerouted tie left one cut-spacing violation that
+re-routing did not clear, so that variant was dropped. Attempt 3 then
+routes only the tie nets that still couple or cross, with their first
+round's victims kept blocked, which gains another 0.026 ps.
+
+Released layouts are built with ``ECO_GUARD_ACROSS=0`` and
+``ECO_GUARD_ROUNDS=1``, which give release 1.3's signed-off DEF byte for
+byte. Taking attempt 2 changes the wiring of 35 nets on M1 to M5 (no cell
+and no layer from V5 up) and needs its own record and release runs.
 
 Proofs and failing cases
 ------------------------
@@ -198,6 +269,13 @@ Proofs and failing cases
    * - Sign-off ``frozen`` against release 1.2's final DEF
      - pass, 15 of 15 items (V5 and M6 to M9 kept); 0 cells added, removed,
        resized or moved, 24 nets rerouted
+   * - Own proof, final netlist against release 1.3's RTL (``make eco-equiv``)
+     - EQUIVALENT, 71 s of proof after about 5 minutes of building its
+       hints, 7.5 minutes in all, 2.0 GB
+   * - The same proof with release 1.2's final netlist
+     - fails as it must: undecided at its 300 s budget, exit 2
+   * - Own proof, final netlist against release 1.2's RTL (``make eco-equiv-case``)
+     - undecided at 600 s, not refuted (open)
    * - Locked bench on release 1.3's RTL (``make eco-bench-cases``)
      - fails as it must in its "all invalid" step: ``all invalid RESULT 0x017 read 000000000, expected 400000000``
    * - Release 1.3's bench on release 1.2's tracker (same target)
@@ -207,12 +285,11 @@ Sign-off's slack check on the working build (``--only slack``) passes 36 of
 36 items. Its worst setup at SS is +9.97 ps, on the engine multiplier path
 ``lanes[3].u_hi_mult.operand[7]`` to ``sum_q[22]``, against +9.83 ps for
 release 1.2 (``u_corr.entry[53][32]``, now above it) and +10.04 ps for release
-1.1. Worst hold at FF is +3.20 ps. The release's own +10 ps target is missed
-by 0.03 ps after this one attempt. The run with ``--release`` was not made. The own timing agrees on the path (9.95
-ps): its data nets no longer couple to any tie net, and what is left of the
-loss against release 1.1 comes from its launch clock (0.04 ps at the
-``clk_core`` west trunk) and from neighbours that release 1.2's spare stage
-rewired.
+1.1. Worst hold at FF is +3.20 ps. The release's own +10 ps target is
+missed by 0.03 ps with the released guard. The own timing agrees on the path
+(9.95 ps), and no tie net couples to its data nets any more. What is left of
+the loss is a tie net that crosses one of them (Attempts at the setup
+target).
 
 Sign-off
 --------
@@ -236,22 +313,54 @@ Its slack and ``power_mw`` equal those of the ``--only`` runs on the
 working build (+9.97 ps setup at SS, +3.20 ps hold at FF, 133.234 mW), since
 the clean checkout rebuilt the same final DEF.
 
+The run with ``--release -j 8`` from a clean checkout of ``341bb56``, after
+the record rows had landed, took 182 minutes with the build (``make
+signoff-eco``) and ended in SIGNOFF PASS with the record check passed and
+nothing open. It rebuilt the same final DEF and netlist
+(``views/release_checksums.sha256``) and gave the same figures:
+
+.. code-block:: text
+
+   PASS  frozen       15 of 15 items passed, 1082 s
+   PASS  mutants      2 of 2 items passed, 5803 s
+   PASS  drc          3 of 3 items passed, 6390 s
+   PASS  sdc          22 of 22 items passed, 7513 s
+   PASS  record       18 of 18 items passed, 0 s
+   figures: ... power_mw=133.23 period_ns=0.7092 setup_slack_ns=0.00997 hold_slack_ns=0.003196 ...
+   SIGNOFF PASS sarez_lto_eco: 31 passed; not applicable: antenna, levels, faults
+
+Own proof
+---------
+
+With release 1.2's synthesis stages as hints, the proof of the final
+netlist against release 1.3's RTL stayed open at exactly the 79 changed
+registers, and with none, with release 1.3's own stages or with 1,800 s it
+found no register pairing at all (560 reference registers without a
+partner). The stages describe release 1.2's tracker, so no hint held for the
+changed next states. ``make eco-equiv`` now builds its hints from release
+1.2's stages with the patch applied to each of them: the net that computes
+``better`` is gated by ``taken_invalid``, as the spare AND2 gates it, and
+from the stage on in which synthesis folds ``better`` out of
+``lane_result_found``, that flag's next state is gated the same way. The
+script simulates each stage after the edit to check that the gate took
+effect, and leaves out the last stage, which has no single net for
+``better``. Hints only guide the checker, so a wrong edit can leave the
+proof open but cannot pass it. Run on release 1.2's unpatched final netlist,
+the same proof stops undecided.
+
+The case against release 1.2's RTL (``make eco-equiv-case``) still ends
+undecided at 600 s, with and without the gated hints and with registers
+paired. A difference needs an enabled lane whose every candidate is invalid,
+which takes the sequencer and an engine run from reset, and the checker
+finds no such trace in its budget. The failing benches (``make
+eco-bench-cases``) and sign-off's ``rtl`` check are what show the old
+function and the new one apart. ``make eco-equiv`` runs in CI; the case
+does not.
+
 Not done
 --------
 
-The own proof of the final netlist against release 1.3's RTL (``make
-eco-equiv``) did not end. With release 1.2's synthesis stages as hints, with
-none, with 1,800 s of budget, and with registers left unset after reset as
-the checker suggested, it stopped undecided each time, reporting 560
-registers of the reference (``u_corr.magnitude_or`` among them) without a
-partner. The case against release 1.2's RTL (``make eco-equiv-case``) stopped
-the same way, so it names no changed register and does not count as the
-refuted case. The proof of release 1.2's netlist against release 1.2's RTL
-ends equivalent in 68 s, so the patched netlist itself upsets the register
-pairing, and we have not found how. Sign-off's ``equiv`` (against release
-1.3's synthesized netlist) and ``rtl`` (against release 1.3's RTL, 97 of
-68,776 points on random cycles, the multiplier accumulators) pass and stand
-in for it. Both proofs are left out of CI and ``make signoff-eco`` until they
-end. The stage does not yet report the coupling
-left after the guard itself; the figures above come from running
-``scripts/eco_guard.py`` on the stage's final extraction by hand.
+Release 1.3 is released with attempt 1 of the setup guard at +9.97 ps.
+Attempts 2 and 3 meet the target in the working build but change 35 nets'
+wiring, so they need their own record and release runs before they can
+replace it. The case against release 1.2's RTL is not refuted.

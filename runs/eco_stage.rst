@@ -329,6 +329,11 @@ nothing open. It rebuilt the same final DEF and netlist
    figures: ... power_mw=133.23 period_ns=0.7092 setup_slack_ns=0.00997 hold_slack_ns=0.003196 ...
    SIGNOFF PASS sarez_lto_eco: 31 passed; not applicable: antenna, levels, faults
 
+After the guard's report and settings were added, the same clean checkout
+brought up to ``a760ce5`` ran the ECO stage again with the default settings
+(``make metal-eco``, 20 minutes with the proof), matched every release's
+checksums, and proved the netlist with ``make eco-equiv`` (EQUIVALENT).
+
 Own proof
 ---------
 

@@ -7,8 +7,8 @@
     "rtl/sram_2048x39.sv",
     "rtl/sram_128x64.sv",
     "rtl/rx_data_pipe.sv",
-    "rtl/capture_fifo.sv",
-    "rtl/lane_averager.sv",
+    "build/eco/src/rtl/capture_fifo.sv",
+    "build/eco/src/rtl/lane_averager.sv",
     "rtl/correlator.sv",
     "rtl/candidate_generator.sv",
     "rtl/solve_mult.sv",
@@ -21,8 +21,8 @@
     "rtl/region_gate.sv",
     "rtl/training_sequencer.sv",
     "rtl/reg_port.sv",
-    "rtl/reg_block.sv",
-    "rtl/sarez_lto.sv"
+    "build/eco/src/rtl/reg_block.sv",
+    "build/eco/src/rtl/sarez_lto.sv"
   ],
   "inc": [],
   "clocks": [

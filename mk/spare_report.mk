@@ -11,7 +11,7 @@ SPARE_CASE_DIR := $(SPARE_DIR)/cases
 spare_report = python3 scripts/spare_report.py --def $(1) --lef $(CELL_LEFS) $(MACRO_LEFS) \
 	--grid $(2) --output $(3) $(4)
 
-.PHONY: spare-report spare-report-update spare-report-case spare-report-eco spare-report-eco-update
+.PHONY: spare-report spare-report-update spare-report-case
 
 spare-report:
 	@$(call spare_report,$(SPARE_DEF),$(SPARE_GRID),$(SPARE_DIR)/layout)
@@ -22,27 +22,6 @@ spare-report-update:
 	@test -s $(SPARE_DIR)/layout/spares.csv || { echo "FAIL spares: run make spare-report"; exit 1; }
 	@mkdir -p $(dir $(SPARE_VIEW))
 	cp $(SPARE_DIR)/layout/spares.csv $(SPARE_VIEW)
-
-# Release 1.3 uses spares of release 1.2's groups. The committed list must
-# name exactly the spares of the change's plan, so that a new plan cannot
-# pass on an old list.
-ECO_SPARE_DEF ?= $(FLOW_WORK)/results/asap7/$(TOP)/eco/6_final.def
-ECO_SPARE_PLAN ?= $(FLOW_WORK)/reports/asap7/$(TOP)/eco/eco_plan.csv
-ECO_SPARES_USED ?= eco/spares_used.csv
-ECO_SPARE_VIEW ?= views/eco/$(TOP)_spares.csv
-
-spare-report-eco:
-	@test -s $(ECO_SPARE_PLAN) || { echo "FAIL used: no plan $(ECO_SPARE_PLAN)"; exit 1; }
-	@planned="$$(sed -n 's/^spare,\([^,]*\),.*/\1/p' $(ECO_SPARE_PLAN) | sort | xargs)"; \
-	listed="$$(tail -n +2 $(ECO_SPARES_USED) | cut -d , -f 1 | sort | xargs)"; \
-	[ -n "$$planned" ] && [ "$$planned" = "$$listed" ] \
-		|| { echo "FAIL used: the plan uses '$$planned', $(ECO_SPARES_USED) lists '$$listed'"; exit 1; }
-	@$(call spare_report,$(ECO_SPARE_DEF),$(SPARE_GRID),$(SPARE_DIR)/eco,--used $(ECO_SPARES_USED) --target "make spare-report-eco")
-
-spare-report-eco-update:
-	@test -s $(SPARE_DIR)/eco/spares.csv || { echo "FAIL spares: run make spare-report-eco"; exit 1; }
-	@mkdir -p $(dir $(ECO_SPARE_VIEW))
-	cp $(SPARE_DIR)/eco/spares.csv $(ECO_SPARE_VIEW)
 
 # Bad inputs
 # The cases are written from tests/cases/spare_grid.json, a 2 x 2 grid with

@@ -9,7 +9,7 @@ UNKNOWN_START_SEEDS ?= 1 2 3
 # multiply entries that are not yet written by a zero operand.
 UNKNOWN_START_SUSPECT ?= u_engine\.lrow\[
 
-bench_field = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["$(1)"]))')
+bench_field = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(ECO_DESIGN)"))["bench"]["$(1)"]))')
 UNKNOWN_START_BENCH = $(filter-out $(SIM_MODELS),$(call bench_field,files))
 
 .PHONY: unknown-start unknown-start-case

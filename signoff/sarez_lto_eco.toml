@@ -158,7 +158,7 @@ reason = "register access request and completion, four-phase levels"
 [[crossing]]
 scheme = "qualified"
 from = ["u_reg.u_port.xfer_write", "u_reg.u_port.xfer_addr", "u_reg.u_port.xfer_wdata", "u_reg.xfer_rdata", "u_reg.xfer_error"]
-reason = "register access and its result, held stable while the request or completion that qualifies them is up"
+reason = "register access and its result, held stable while the request or completion that qualifies them is up, except that in this release a core reset clears the result while the port may still be taking it"
 
 [[crossing]]
 scheme = "synchroniser"

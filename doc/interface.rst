@@ -58,9 +58,12 @@ What a reset of one domain alone does:
        taps (see Lane presets). The candidate list SRAM keeps its contents.
    * - ``rst_dsp_n``
      - Resets the write side of every capture FIFO and holds the read side in
-       reset until the DSP reset has ended, which abandons an averaging run in
-       progress on every lane (the lane restarts as after a phase break if the
-       run is still active once the reset ends). Drops ``lane_preset_req``
+       reset until the DSP reset has ended. The capture FIFOs' write side
+       leaves reset four ``clk_dsp`` edges after ``rst_dsp_n`` rises, so a
+       sample taken at the fifth edge is the first written. The reset
+       abandons an averaging run in progress on every lane (the lane restarts
+       as after a phase break if the run is still active once the reset
+       ends). Drops ``lane_preset_req``
        and abandons the lane-facing transfer; a preset that the core side still
        requests is sent again in full after the reset. ``rx_data_pipe`` has no
        reset and keeps passing data.

@@ -60,13 +60,14 @@ What a reset of one domain alone does:
      - Resets the write side of every capture FIFO and holds the read side in
        reset until the DSP reset has ended. The capture FIFOs' write side
        leaves reset four ``clk_dsp`` edges after ``rst_dsp_n`` rises, so a
-       sample taken at the fifth edge is the first written. The reset
-       abandons an averaging run in progress on every lane (the lane restarts
-       as after a phase break if the run is still active once the reset
-       ends). Drops ``lane_preset_req``
-       and abandons the lane-facing transfer; a preset that the core side still
-       requests is sent again in full after the reset. ``rx_data_pipe`` has no
-       reset and keeps passing data.
+       sample taken at the fifth edge is the first written. A lane that is
+       averaging discards its sums and restarts as after a phase break, and
+       the restart sets ``ERROR.phase_break[l]``, as a phase break does. A
+       lane that is still arming or waiting for its first phase-0 sample goes
+       on as before. The reset drops ``lane_preset_req`` and abandons the
+       lane-facing transfer, and a preset that the core side still requests
+       is sent again in full after the reset. ``rx_data_pipe`` has no reset
+       and keeps passing data.
    * - ``rst_reg_n``
      - Resets the register port. An access in progress is dropped without
        ``reg_ack``. A write already passed to the core completes there.

@@ -73,10 +73,11 @@ What a reset of one domain alone does:
        ``reg_ack``. A write already passed to the core completes there.
 
 No port accepts a transfer while the logic behind it is in reset. The first
-access after a reset ends is handled normally (an access raised in the first
+access after a reset ends is handled normally. An access raised in the first
 ``clk_reg`` cycle after ``rst_reg_n`` rises is served once the port's
-synchronized reset ends; a sample in the first ``clk_dsp`` cycle after the
-write side leaves reset is written).
+synchronized reset ends. A request already up when ``rst_reg_n`` rises is
+served the same way. A sample in the first ``clk_dsp`` cycle after the write
+side leaves reset is written.
 
 RX data bus
 -----------

@@ -331,9 +331,11 @@ Writing 1 to ``CONTROL.start`` while idle starts a run with the configuration
 as it stands. It clears ``done``, ``lane_done``, every ``RESULT`` and ``MMSE``
 register and sets ``busy``. The run then:
 
-1. arms every enabled lane: its FIFO is drained and both averaging banks are
-   cleared (2,048 core cycles, all lanes in parallel);
-2. averages N full periods per lane, starting at the lane's next phase-0 sample;
+1. arms every enabled lane, all lanes in parallel: its FIFO is drained and
+   both averaging banks are cleared. Arming begins before the start's
+   ``reg_ack`` rises and takes 2,048 core cycles;
+2. averages N full periods per lane, starting at the lane's first phase-0
+   sample after arming;
 3. correlates the lanes one at a time in lane order as their averaging ends;
 4. scores the whole list for each correlated lane, in lane order, on all
    engines;
@@ -388,7 +390,8 @@ Outcomes where requests meet:
        every enabled lane is done, and the next ``start`` is accepted as
        after any run
    * - A phase that does not follow the previous one by ``STRIDE``, or phase
-       8191, while averaging
+       8191, while averaging (before its first phase-0 sample a lane checks
+       no phase, 8191 included)
      - ``ERROR.phase_break[l]`` is set, the lane's sums and period count are
        discarded, the arming sequence repeats (drain and clear), and averaging
        starts again at the first phase-0 sample after the clear, so that the

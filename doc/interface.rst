@@ -302,12 +302,16 @@ Registers
      - ``PERF_CANDIDATE``
      - R
      - 0
-     - bits 10:0, the longest candidate of the last run, in core cycles from dispatch to result
+     - bits 10:0, the longest candidate of the last run, in core cycles from dispatch to result.
+       After a run that scores no candidate (no lane enabled, or ``LIST_LENGTH`` = 0) it reads
+       0 or keeps the previous figure, and either is correct
    * - 0x00B
      - ``PERF_LIST``
      - R
      - 0
-     - bits 19:0, core cycles of the last lane scored, from its first dispatch to the tracker holding its final result
+     - bits 19:0, core cycles of the last lane scored, from its first dispatch to the tracker holding its final result,
+       saturating at 0xFFFFF (a 2,048-entry list on one engine takes about 1.84 million cycles).
+       After a run that scores no candidate it may likewise read 0 or keep the previous figure
    * - 0x010 + l
      - ``RESULT[l]``
      - R

@@ -162,7 +162,9 @@ been seen high and the request has fallen. The transfer is four-phase: the
 request rises, the acknowledge rises, the request falls, the acknowledge
 falls. A new request for that lane rises only after its acknowledge has been
 seen low. The acknowledge is sampled on ``clk_dsp`` and is ignored while the
-DSP side is in reset.
+DSP side is in reset. At the nominal clock rates ``STATUS.preset_pending[l]``
+falls within 14 core cycles after ``lane_preset_ack[l]`` falls at the end of
+the transfer.
 
 Each lane receives its best candidate (lowest MMSE, lower list index on a tie)
 once all of the lane's results are in. In releases 1.0 to 1.2 every lane with
@@ -173,7 +175,9 @@ setting. A lane that never acknowledges keeps its request and taps up
 indefinitely; ``STATUS.preset_pending[l]`` stays 1 and a new ``START`` is
 refused. ``rst_dsp_n`` drops the lane-facing request, but
 the core side sends it again in full while it still holds it, so the request
-is withdrawn for good only by ``rst_core_n`` followed by ``rst_dsp_n``. After
+is withdrawn for good only by ``rst_core_n`` followed by ``rst_dsp_n``. A
+transfer whose acknowledge has risen is sent once more, with the same taps,
+when ``rst_dsp_n`` comes before the core side has seen it complete. After
 ``rst_core_n`` alone the new run's preset for that lane waits until the old
 transfer has finished.
 

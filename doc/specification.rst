@@ -267,9 +267,12 @@ pseudo-code bit for bit. The reference model (model/) implements it directly.
 Precision
 ~~~~~~~~~
 
-Candidates whose MMSE differ by more than 0.1 dB in a double-precision solve
-of the same h, r and noise keep their order. The model's own test checks this
-on eight channels of 90 candidates each, with noise ratios from 2^-12 to 2^-6.
+For ``NOISE_RATIO`` of 16 (2^-12) or more, candidates whose MMSE differ by
+more than 0.1 dB in a double-precision solve of the same h, r and noise keep
+their order. The model's own test checks this on eight channels of 90
+candidates each, with noise ratios from 2^-12 to 2^-6. Below 16 the
+fixed-point MMSE can be more than 0.1 dB off, so candidates closer than that
+error can change order.
 
 The operand width was set by that test. With 18-bit operands and mantissa the
 fixed-point MMSE was up to 0.81 dB off at a noise ratio of 2^-12 and 165 of

@@ -300,6 +300,21 @@ them and 9 return the result. The 9 include the last column's SRAM read,
 multiply and finalize. The count runs from the edge that raises
 ``cand_valid`` to the one that raises ``result_valid``.
 
+An engine takes its next candidate three cycles after it raises a result
+(the tracker takes the result, the engine becomes ready and the generator
+dispatches to it), so each engine starts a new candidate every 900 cycles. The
+first candidates go to the engines in consecutive cycles. A list of L
+entries therefore takes::
+
+    list_cycles = 900 x ceil(L / NUM_ENGINES) + ((L - 1) mod NUM_ENGINES) - 1
+
+core cycles from the edge that raises the first ``cand_valid`` to the one at
+which the tracker holds the lane's final result (``PERF_LIST``). For example,
+10 entries take 3,599 cycles on three engines and 8,999 on one. The time is
+always within ceil(L / NUM_ENGINES) x 1,025 cycles, the bound from which the
+list targets are set (16,400 for 48 entries on three engines and 49,200 on
+one).
+
 Scoring and presets
 -------------------
 
@@ -325,11 +340,10 @@ least one valid candidate gets the same result and preset in every release.
 Release 1.3 makes the change in metal on release 1.2's layout, using its
 spare cells.
 
-Three engines clear a 48-entry list in 16 x 1,024 cycles or less
-(``list_cycles``, from the first candidate's dispatch to the tracker holding
-the lane's final result; limit 16,400). With one engine the list takes 48
-candidates in a row, about 43,000 cycles, which misses that limit until the
-engine is small enough for three to fit.
+Three engines clear a 48-entry list in 14,401 cycles (``list_cycles``, see
+Schedule and bound), inside the limit of 16,400. With one engine the list
+takes 48 candidates in a row, 43,199 cycles, which misses that limit until
+the engine is small enough for three to fit.
 
 Clock-domain crossings and resets
 ---------------------------------

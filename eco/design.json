@@ -76,11 +76,11 @@
       "+test=workload",
       "+test=lanes",
       "+test=bank",
-      "+test=phase",
+      "+test=phase,dsp_restart,dsp_arming",
       "+test=order,scores",
       "+test=resets",
       "+test=reset_min",
-      "+test=registers,no_ack",
+      "+test=registers,no_ack,reset_access",
       "+test=overflow",
       "+test=resets,reset_min +seed=2 +verilator+rand+reset+2 +verilator+seed+2",
       "+test=resets,reset_min +seed=3 +verilator+rand+reset+2 +verilator+seed+3",

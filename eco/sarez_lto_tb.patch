@@ -210,3 +210,153 @@
          fail($sformatf("the model chose %0d with MMSE %h for a list of invalid candidates", exp_best[7], exp_mmse[7]));
        clear_errors("all invalid");
  
+@@ -2030,6 +2107,139 @@
+       clear_errors("scores at high noise");
+     endtask
+ 
++    // 12: a core reset alone, falling at every point of an access in steps of 250 ps. Time 0
++    // is the clk_reg edge before the request goes out, so the port takes it at 4 ns.
++    static task run_reset_access();
++      string       names [6] = '{"ID read", "STATUS read while busy", "unmapped read", "ID write",
++                                 "unmapped write", "LIST write while busy"};
++      bit          writes [6] = '{0, 0, 0, 1, 1, 1};
++      logic [11:0] addresses [6] = '{ADDR_ID, ADDR_STATUS, 12'h00C, ADDR_ID, 12'h555, ADDR_LIST + 12'd7};
++      bit          busy_runs [6] = '{0, 1, 0, 0, 0, 1};
++      bit          refused [6] = '{0, 0, 1, 1, 1, 1};
++      logic [34:0] answers [6] = '{ID_VALUE, 35'h1, '0, '0, '0, '0};
++      logic [34:0] rdata;
++      bit          error;
++      bit          acked;
++
++      note("core reset sweep: rst_core_n falls 0 to 30 ns after the start of each access, for 32 ns");
++      for (int l = 0; l < LANES; l++)
++        lane_stream(l, 0);
++      pulse_reset(1, 0, 0, RESET_NS);
++      wait_reset_ended();
++      write_reg(ADDR_LIST + 12'd7, 35'h3_1234_5678);
++
++      for (int kind = 0; kind < 6; kind++) begin
++        int errors = 0;
++        int served = 0;
++        int wrong = 0;
++        for (int step = 0; step <= 120; step++) begin
++          real fall = 0.25 * real'(step);
++
++          // With every lane enabled and none sending, the run stays busy until the reset
++          if (busy_runs[kind])
++            write_reg(ADDR_CONTROL, 35'd1);
++
++          @(posedge clk_reg);
++          fork
++            reg_access(writes[kind], addresses[kind], {3'b101, 32'(next_random())}, rdata, error, acked);
++            begin
++              #(fall);
++              pulse_reset(1, 0, 0, RESET_NS);
++            end
++          join
++          wait_reset_ended();
++          repeat (3) @(negedge clk_reg);
++
++          // Exactly one end, with reg_error or with the access's own answer
++          if (!acked || reg_acks != 1) begin
++            wrong++;
++            fail($sformatf("%s with the core reset at %0.2f ns ended %0d times", names[kind], fall, reg_acks));
++          end else if (error === 1'b1 && rdata === '0) begin
++            errors++;
++          end else if (error === 1'b0 && !refused[kind] && rdata === answers[kind]) begin
++            served++;
++          end else begin
++            wrong++;
++            fail($sformatf("%s with the core reset at %0.2f ns ended with reg_error %b and reg_rdata %h",
++                           names[kind], fall, error, rdata));
++          end
++        end
++        note($sformatf("core reset sweep, %s: %0d with reg_error, %0d served, %0d wrong of 121 reset times",
++                       names[kind], errors, served, wrong));
++      end
++
++      // Every LIST write was refused
++      read_reg_expect(ADDR_LIST + 12'd7, list_shadow[7], "LIST after the core reset sweep");
++      check_register_file("after the core reset sweep");
++    endtask
++
++    // 13: a DSP reset alone while a lane is averaging, in a pause of the lane's samples. The
++    // pause covers the reset and its synchronizers, so that no sample is lost and the phase
++    // sequence goes on unbroken.
++    static task run_dsp_restart();
++      logic [34:0] entries [$];
++
++      note("dsp reset while averaging: lane 3 pauses 3,000 samples after its phase 0, rst_dsp_n falls in the pause");
++      random_list(2, entries);
++      write_list(entries);
++      configure(8'h08, 1, 160, 2, 'h148, 24);
++      lane_stream(3, 1);
++      start_run(8'h08);
++      check_status("after START");
++      wait_capture(3, CAPTURE_RUN, 4000.0);
++
++      // Pause of 160 cycles, with the reset from its 20th cycle
++      while (capture_count[3] < 3000)
++        @(posedge clk_dsp);
++      stream_wait[3] += 160;
++      repeat (20) @(posedge clk_dsp);
++      pulse_reset(0, 1, 0, RESET_NS);
++
++      // The lane arms again and is summed from its next phase 0
++      arm_capture(3, 1, ARM_NS);
++      exp_error[3] = 1;
++      #300.0;
++      check_error_register("after the DSP reset");
++      wait_run_done(run_timeout(1, 1, 2) + PERIOD_NS);
++      check_results("dsp reset while averaging");
++      wait_presets("dsp reset while averaging");
++      check_perf(3, 0);
++      clear_errors("dsp reset while averaging");
++    endtask
++
++    // 14: DSP resets while a lane arms and while it waits for phase 0. The lane keeps sending
++    // through both, and its phase 0 comes after the second.
++    static task run_dsp_arming();
++      logic [34:0] entries [$];
++      real         started;
++
++      note("dsp reset before averaging: lane 5 sees rst_dsp_n while arming and while waiting for phase 0");
++      random_list(2, entries);
++      write_list(entries);
++      configure(8'h20, 1, 160, 2, 'h148, 24);
++      lane_stream(5, 1);
++      start_run(8'h20);
++      started = $realtime;
++      @(posedge clk_dsp);
++      plan_phase_zero(5, 3000.0);
++      check_status("after START");
++
++      #(600.0 - ($realtime - started));
++      pulse_reset(0, 1, 0, RESET_NS);
++      check_status("after the DSP reset while arming");
++      #(2200.0 - ($realtime - started));
++      pulse_reset(0, 1, 0, RESET_NS);
++      check_error_register("after the DSP reset while waiting");
++      if (capture_state[5] != CAPTURE_WAIT)
++        fail("lane 5 sent its phase 0 before the second DSP reset");
++
++      wait_run_done(run_timeout(1, 1, 2) + 2000.0);
++      check_results("dsp reset before averaging");
++      wait_presets("dsp reset before averaging");
++      check_perf(5, 0);
++      clear_errors("dsp reset before averaging");
++    endtask
++
+   endclass
+ 
+   // The design's own assertions judge nothing until the first reset has
+@@ -2303,6 +2513,9 @@
+         "no_ack":    bench::run_no_ack();
+         "overflow":  bench::run_overflow();
+         "scores":    bench::run_scores();
++        "reset_access": bench::run_reset_access();
++        "dsp_restart": bench::run_dsp_restart();
++        "dsp_arming": bench::run_dsp_arming();
+         default:     bench::fail($sformatf("unknown test %s", test_name));
+       endcase
+     end

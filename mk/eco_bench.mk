@@ -21,7 +21,9 @@ eco-unit: eco-sources
 # Failing cases of the bench
 # The locked bench, with the frozen model, must fail on release 1.3's RTL in
 # its all-invalid step, and release 1.3's bench must fail on release 1.2's
-# tracker in the steps that are new or revised. Each case is built as
+# tracker in the steps that are new or revised. Release 1.4's bench must fail
+# on release 1.3's register block, capture FIFO, averager and top in its core
+# reset sweep and in its DSP reset while averaging. Each case is built as
 # sign-off builds the bench and judged as it judges a run, by its last line.
 # A case passes only when the run fails, with no error before its first
 # marker and an error after each marker.
@@ -66,3 +68,6 @@ eco-bench-cases: eco-sources
 	@$(call eco_bench_build,tracker_1_2,tests/cases/eco_bench_tracker_1_2.f)
 	@$(call eco_bench_fail,tracker_1_2,order,] invalid first:,] one invalid:)
 	@$(call eco_bench_fail,tracker_1_2,registers,] all invalid:,)
+	@$(call eco_bench_build,rtl_1_3,tests/cases/eco_bench_rtl_1_3.f)
+	@$(call eco_bench_fail,rtl_1_3,reset_access,] core reset sweep:,)
+	@$(call eco_bench_fail,rtl_1_3,dsp_restart,] dsp reset while averaging:,)

@@ -231,7 +231,9 @@ bits read 0 and writes to them are ignored.
 An access ends with ``reg_error`` = 1 and no effect when the address is not
 mapped, when it writes a read-only register, or when it is refused during a
 run (below). It also ends with ``reg_error`` = 1 when the core enters reset
-during the access. An access that finds the core in reset is held for four
+during the access, unless the core has answered before its reset. The port
+may then still take that answer, and the access ends with it, as if the
+reset had come later. An access that finds the core in reset is held for four
 ``clk_reg`` cycles and is served if the core has left reset by then, so that
 an access raised just after ``rst_core_n`` rises is not refused. With the
 synchronizers in between, an access raised 16 ns or more before ``rst_core_n``

@@ -40,7 +40,7 @@ GROUP_FILES := $(addprefix flow/,group_members.tcl bus_buffers.tcl engine_member
 PLACE_FILES := $(FLOW_CONFIG) $(GROUP_FILES) $(addprefix flow/,post_global_place.tcl scan_stitch.tcl port_buffers.tcl place_repair.tcl)
 CTS_FILES := $(FLOW_CONFIG) $(GROUP_FILES) $(addprefix flow/,clock_trunk.tcl clock_common.tcl clock_leaves.tcl cts_repair.tcl)
 ROUTE_FILES := $(FLOW_CONFIG) $(GROUP_FILES) $(wildcard flow/route*.tcl)
-ECO_FILES := $(FLOW_CONFIG) $(addprefix flow/,engine_members.tcl eco.tcl clock_common.tcl port_buffers.tcl layer_rc.tcl)
+ECO_FILES := $(FLOW_CONFIG) $(addprefix flow/,engine_members.tcl eco.tcl clock_common.tcl port_buffers.tcl layer_rc.tcl extract.tcl)
 FINISH_FILES := $(FLOW_CONFIG) flow/layer_rc.tcl
 
 # Kit views
@@ -161,7 +161,7 @@ route: grt
 
 eco: route
 	$(call when_changed,eco,$(STAMPS)/route $(CONSTRAINTS) $(ECO_FILES), \
-		$(FLOW_AFTER_SYNTH) run RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=5_4_eco)
+		$(FLOW_AFTER_SYNTH) run RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=5_4_eco EXTRACT_EXE=$(EXTRACT_EXE))
 
 finish: eco
 	$(call when_changed,finish,$(STAMPS)/eco $(FINISH_FILES), \
@@ -261,8 +261,8 @@ check-floorplan-case: place
 	grep -q '^FAIL routing_layers' $(BUILD)/floorplan_case.log
 
 # Layout picture for the README, drawn by OpenROAD from the routed DEF
-picture: finish
-	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) LAYOUT_DEF=$(RESULTS)/6_final.def \
+picture: spares
+	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) LAYOUT_DEF=$(SPARES_RESULTS)/6_final.def \
 		LAYOUT_PNG=$(abspath doc/layout.png) openroad -no_splash -exit scripts/layout_picture.tcl
 
 # Equivalence of a netlist with the RTL, by default the synthesized one. A

@@ -14,10 +14,20 @@ source [file join $flow_dir layer_rc.tcl]
 define_process_corner -ext_model_index 0 X
 set_dont_use $::env(DONT_USE_CELLS)
 
+# The wires are extracted by OpenROAD from a DEF of the database, as the
+# leakage stage and sign-off extract them. The layout tool's own extraction
+# read the engine's clock tree up to 58 ps later than sign-off, so the tap
+# balance below left the engine's registers 76 ps ahead of the latest lane
+# sink.
 proc extract {} {
+    set def $::env(RESULTS_DIR)/5_4_eco_extract.def
     set spef $::env(RESULTS_DIR)/5_4_eco.spef
-    extract_parasitics -ext_model_file $::env(RCX_RULES)
-    write_spef $spef
+    write_def $def
+    set ::env(EXTRACT_DEF) $def
+    set ::env(EXTRACT_SPEF) $spef
+    exec $::env(EXTRACT_EXE) -exit -no_init -threads $::env(NUM_CORES) -no_splash \
+        [file join $::flow_dir extract.tcl] >@ stdout 2>@ stderr
+    file delete $def
     foreach corner $::env(CORNERS) {
         read_spef -corner $corner $spef
     }
@@ -98,20 +108,31 @@ report_check_types -max_slew -max_capacitance -violators
 
 # Clock balance
 # The taps were balanced on the placement's wire estimate, and the routed
-# trees came out up to 40 ps apart. Each tap's registers' mean arrival is
-# brought to one target by adding delay cells after its gate, or taking out
-# some of those that the tree step put there. The target is the one that the
+# trees came out up to 40 ps apart. Each tap's registers are brought to one
+# target by adding delay cells after its gate, or taking out some of those
+# that the tree step put there. A tap is judged by the middle of its
+# registers' range, because the skew limit is over every sink and the
+# engine's tree alone spreads over 30 ps. The target is the one that the
 # whole cells reach most closely. An SRAM clock pin later than its tap's
-# registers by more than one cell's delay moves up one level of its tree.
+# registers by more than half a cell's delay moves up one level of its tree.
+#
+# A gate that drives a long wire to its tree is slow, and a delay cell put
+# beside it takes that wire over and makes the tap earlier (the engine's
+# gate lost 33 ps so), so each round is routed and extracted again and the
+# taps that are still off the target are corrected, up to three rounds.
 set delay_master BUFx4_ASAP7_75t_L
 set cell_delay $::env(ECO_DELAY_CELL_PS)
-set taps {}
-foreach inst [$block getInsts] {
-    set master [[$inst getMaster] getName]
-    if {[string match ICG* $master] || [string match clk_core_free_* [$inst getName]]} {
-        set output [expr {[string match ICG* $master] ? "GCLK" : "Y"}]
-        lappend taps [[$inst findITerm $output] getNet]
+
+proc clock_taps {} {
+    set taps {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        set master [[$inst getMaster] getName]
+        if {[string match ICG* $master] || [string match clk_core_free_* [$inst getName]]} {
+            set output [expr {[string match ICG* $master] ? "GCLK" : "Y"}]
+            lappend taps [[$inst findITerm $output] getNet]
+        }
     }
+    return $taps
 }
 
 proc delay_chain {net} {
@@ -127,121 +148,148 @@ proc delay_chain {net} {
     }
 }
 
-set means [dict create]
-set chains [dict create]
-set sram_pins [dict create]
-foreach net $taps {
-    set sum 0.0
-    set count 0
-    foreach name [tree_sinks $net] {
-        set arrival [get_property [get_pins $name] arrival_max_rise]
-        if {$arrival eq "" || $arrival eq "INF"} {
-            continue
+# Middle of each tap's register range, its delay chain, and its SRAM pins
+# with the registers' mean
+proc tap_arrivals {} {
+    set block [ord::get_db_block]
+    set taps [dict create]
+    foreach net [clock_taps] {
+        set arrivals {}
+        set pins {}
+        foreach name [tree_sinks $net] {
+            set arrival [get_property [get_pins $name] arrival_max_rise]
+            if {$arrival eq "" || $arrival eq "INF"} {
+                continue
+            }
+            if {[[[$block findInst [file dirname $name]] getMaster] isBlock]} {
+                lappend pins [list $name $arrival]
+            } else {
+                lappend arrivals $arrival
+            }
         }
-        if {[[[$block findInst [file dirname $name]] getMaster] isBlock]} {
-            dict lappend sram_pins [$net getName] [list $name $arrival]
-        } else {
-            set sum [expr {$sum + $arrival}]
-            incr count
+        if {[llength $arrivals] > 0} {
+            set middle [expr {([tcl::mathfunc::min {*}$arrivals] + [tcl::mathfunc::max {*}$arrivals]) / 2.0}]
+            set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+            dict set taps [$net getName] [list $middle [delay_chain $net] $pins $mean]
         }
     }
-    if {$count > 0} {
-        dict set means [$net getName] [expr {$sum / $count}]
-        dict set chains [$net getName] [delay_chain $net]
-    }
+    return $taps
 }
 
-proc cells_for {mean target cell_delay available} {
-    return [expr {max(-$available, round(($target - $mean) / $cell_delay))}]
+proc cells_for {middle target cell_delay available} {
+    return [expr {max(-$available, round(($target - $middle) / $cell_delay))}]
 }
-set low [tcl::mathfunc::min {*}[dict values $means]]
-set high [tcl::mathfunc::max {*}[dict values $means]]
+
+proc adjust_taps {taps target cell_delay delay_master} {
+    set changed 0
+    dict for {net_name tap} $taps {
+        lassign $tap middle chain
+        set cells [cells_for $middle $target $cell_delay [llength $chain]]
+        utl::info FLW 971 [format "Tap %s: registers' middle arrival %.1f ps, %+d delay cells." $net_name $middle $cells]
+        for {set index 0} {$index < $cells} {incr index} {
+            insert_buffer -net $net_name -buffer_cell $delay_master \
+                -buffer_name "clk_eco_delay_$::delay_cells" -net_name "clk_eco_delay_net_$::delay_cells"
+            incr ::delay_cells
+            incr changed
+        }
+        foreach cell [lrange $chain 0 [expr {-$cells - 1}]] {
+            set input [[$cell findITerm A] getNet]
+            set output [[$cell findITerm Y] getNet]
+            foreach iterm [$output getITerms] {
+                if {[$iterm isInputSignal]} {
+                    $iterm disconnect
+                    $iterm connect $input
+                }
+            }
+            odb::dbInst_destroy $cell
+            odb::dbNet_destroy $output
+            lappend ::eco_nets $input
+            incr ::removed
+            incr changed
+        }
+    }
+    return $changed
+}
+
+proc move_sram_pins {taps cell_delay} {
+    set block [ord::get_db_block]
+    set moved 0
+    dict for {net_name tap} $taps {
+        lassign $tap middle chain pins mean
+        foreach entry $pins {
+            lassign $entry name arrival
+            set late [expr {$arrival - $mean}]
+            if {$late < $cell_delay / 2.0} {
+                continue
+            }
+            set pin_net [[[$block findInst [file dirname $name]] findITerm [file tail $name]] getNet]
+            set driver ""
+            foreach iterm [$pin_net getITerms] {
+                if {[$iterm isOutputSignal]} {
+                    set driver [$iterm getInst]
+                }
+            }
+            set input [$driver findITerm A]
+            set parent ""
+            foreach iterm [[$input getNet] getITerms] {
+                if {[$iterm isOutputSignal]} {
+                    set parent [$iterm getInst]
+                }
+            }
+            if {$parent eq "" || ![string match clkbuf_* [$parent getName]]} {
+                continue
+            }
+            set upper [[$parent findITerm A] getNet]
+            lappend ::eco_nets [$input getNet] $upper
+            $input disconnect
+            $input connect $upper
+            utl::info FLW 972 [format "SRAM clock pin %s: %.1f ps after its tap's registers, moved up to %s." \
+                                   $name $late [$upper getName]]
+            incr moved
+        }
+    }
+    return $moved
+}
+
+set taps [tap_arrivals]
+set middles [lmap {net_name tap} $taps {lindex $tap 0}]
+set low [tcl::mathfunc::min {*}$middles]
+set high [tcl::mathfunc::max {*}$middles]
 set best ""
 for {set target $low} {$target <= $high + $cell_delay} {set target [expr {$target + 0.5}]} {
     set worst 0.0
-    dict for {net_name mean} $means {
-        set cells [cells_for $mean $target $cell_delay [llength [dict get $chains $net_name]]]
-        set worst [expr {max($worst, abs($mean + $cells * $cell_delay - $target))}]
+    dict for {net_name tap} $taps {
+        lassign $tap middle chain
+        set cells [cells_for $middle $target $cell_delay [llength $chain]]
+        set worst [expr {max($worst, abs($middle + $cells * $cell_delay - $target))}]
     }
     if {$best eq "" || $worst < [lindex $best 1] - 1.0} {
         set best [list $target $worst]
     }
 }
 lassign $best target residual
-utl::info FLW 973 [format "Clock balance: tap means %.1f to %.1f ps, target %.1f ps, within %.1f ps of it." \
+utl::info FLW 973 [format "Clock balance: tap middles %.1f to %.1f ps, target %.1f ps, within %.1f ps of it." \
                        $low $high $target $residual]
 
-set before [snapshot]
-set ::eco_nets {}
-remove_fillers
-global_route -start_incremental
 set delay_cells 0
 set removed 0
-dict for {net_name mean} $means {
-    set chain [dict get $chains $net_name]
-    set cells [cells_for $mean $target $cell_delay [llength $chain]]
-    utl::info FLW 971 [format "Tap %s: registers' mean arrival %.1f ps, %+d delay cells." $net_name $mean $cells]
-    for {set index 0} {$index < $cells} {incr index} {
-        insert_buffer -net $net_name -buffer_cell $delay_master \
-            -buffer_name "clk_eco_delay_$delay_cells" -net_name "clk_eco_delay_net_$delay_cells"
-        incr delay_cells
+for {set round 1} {$round <= 3} {incr round} {
+    set before [snapshot]
+    set ::eco_nets {}
+    remove_fillers
+    global_route -start_incremental
+    set changed [adjust_taps $taps $target $cell_delay $delay_master]
+    if {$round == 1} {
+        incr changed [move_sram_pins $taps $cell_delay]
     }
-    foreach cell [lrange $chain 0 [expr {-$cells - 1}]] {
-        set input [[$cell findITerm A] getNet]
-        set output [[$cell findITerm Y] getNet]
-        foreach iterm [$output getITerms] {
-            if {[$iterm isInputSignal]} {
-                $iterm disconnect
-                $iterm connect $input
-            }
-        }
-        odb::dbInst_destroy $cell
-        odb::dbNet_destroy $output
-        lappend ::eco_nets $input
-        incr removed
+    utl::info FLW 974 "Clock balance round $round: $changed changes, $delay_cells delay cells added and $removed taken out so far."
+    route_changes $before clock_$round
+    extract
+    if {$changed == 0} {
+        break
     }
+    set taps [tap_arrivals]
 }
-utl::info FLW 974 "Clock balance: $delay_cells delay cells added, $removed taken out."
-
-set moved_pins 0
-dict for {net_name pins} $sram_pins {
-    if {![dict exists $means $net_name]} {
-        continue
-    }
-    foreach entry $pins {
-        lassign $entry name arrival
-        set late [expr {$arrival - [dict get $means $net_name]}]
-        if {$late < $cell_delay} {
-            continue
-        }
-        set pin_net [[[$block findInst [file dirname $name]] findITerm [file tail $name]] getNet]
-        set driver ""
-        foreach iterm [$pin_net getITerms] {
-            if {[$iterm isOutputSignal]} {
-                set driver [$iterm getInst]
-            }
-        }
-        set input [$driver findITerm A]
-        set parent ""
-        foreach iterm [[$input getNet] getITerms] {
-            if {[$iterm isOutputSignal]} {
-                set parent [$iterm getInst]
-            }
-        }
-        if {$parent eq "" || ![string match clkbuf_* [$parent getName]]} {
-            continue
-        }
-        set upper [[$parent findITerm A] getNet]
-        lappend ::eco_nets [$input getNet] $upper
-        $input disconnect
-        $input connect $upper
-        utl::info FLW 972 [format "SRAM clock pin %s: %.1f ps after its tap's registers, moved up to %s." \
-                               $name $late [$upper getName]]
-        incr moved_pins
-    }
-}
-route_changes $before clock
-extract
 
 # Ports, limits and timing
 # Repair after placement can still take out an input port's buffer, so the

@@ -1,4 +1,4 @@
-# Bench of release 1.3 and its failing cases
+# Bench of release 1.4 and its failing cases
 
 .PHONY: eco-model eco-unit eco-bench-cases
 

@@ -446,10 +446,10 @@ that sign-off times. Built on sign-off's parasitics, release 1.1's models
 change by up to 20 ps in clock-to-output (``lane_preset_taps[251]`` at SS)
 and 16.6 ps in setup (``scan_in[1]`` at FF), and the ``rx_data_out`` paths
 read 12 ps less setup slack at SS (run record Parasitics of the hand-off
-views). Integrators should take the views of release 1.2
-(``views/spares/``, ``make views-spares``), which are characterised on
-OpenROAD's extraction of the final DEF (``VIEWS_PARASITICS=extracted``), a
-session a corner.
+views). The views of release 1.4 (``views/release_1_4/``, ``make
+views-spares``) are characterised on OpenROAD's extraction of the final DEF
+(``VIEWS_PARASITICS=extracted``), a session a corner, as those of releases
+1.2 and 1.3 are.
 
 Each Liberty view is written in a session that loads only its own corner,
 because a session with both corners loaded gives the fast view the slow

@@ -381,7 +381,10 @@ The capture FIFO is reset as a pair: the write side is held while
 ``rst_dsp_n`` or a synchronized copy of the core reset is asserted, the read
 side while the core reset or a synchronized copy of the DSP reset is. A reset
 of one side therefore never leaves the other side's pointers half updated,
-and no sample is written while the core is in reset.
+and no sample is written while the core is in reset. The read side's copy of
+the DSP reset also goes to the lane's averager, which ends a run in progress
+on it as on a phase break, because the samples lost during the reset need not
+break the phase sequence.
 
 The preset handshake is not reset as a pair. Its lane-facing side (request,
 taps, state) is reset by ``rst_dsp_n`` only, so that a core reset does not
@@ -393,7 +396,10 @@ The register port's state is reset by ``rst_reg_n`` only. When the core is
 in reset during an access, the port ends the access once with ``reg_error``
 and drops its request to the core. The core reset lasts at least eight
 ``clk_reg`` cycles, so the core side sees the request low before it leaves
-reset and never executes it.
+reset and never executes it. The core's answer (read data and error) has no
+reset and is not loaded during a core reset. The port can take the
+acknowledge before it sees the reset, and then copies the answer, which must
+still be the one that the acknowledge qualified.
 
 Regional clock gates
 --------------------

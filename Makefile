@@ -392,10 +392,11 @@ reports-spares: spares
 	$(MAKE) report-clocks REPORT_DB=$(SPARES_RESULTS)/6_final.odb REPORTS_BUILD=$(BUILD)/reports_spares
 	$(MAKE) report-design REPORT_DB=$(SPARES_RESULTS)/6_final.odb REPORTS_BUILD=$(BUILD)/reports_spares
 
-# Leakage of release 1.2 against release 1.1, in one run
+# Leakage of the spare stage against the leakage stage, in one run
 leakage-report-spares: spares
 	@mkdir -p $(BUILD)/reports
-	@$(call leakage_report,$(LEAKAGE_RESULTS)/6_final.def,$(SPARES_RESULTS)/6_final.def,$(BUILD)/reports/leakage_spares.txt) --spares
+	@$(call leakage_report,$(LEAKAGE_RESULTS)/6_final.def,$(SPARES_RESULTS)/6_final.def,$(BUILD)/reports/leakage_spares.txt) --spares \
+		--releases "leakage stage" "spare stage"
 
 trunk-plan-spares: spares
 	$(MAKE) trunk-plan LAYOUT=$(SPARES_RESULTS) TRUNK_BUILD=$(BUILD)/trunk_plan_spares \

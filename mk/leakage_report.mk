@@ -24,7 +24,7 @@ leakage_report = python3 scripts/leakage_report.py --base $(1) --new $(2) \
 
 leakage-report:
 	@mkdir -p $(dir $(LEAKAGE_REPORT))
-	@$(call leakage_report,$(LEAKAGE_BASE_DEF),$(LEAKAGE_NEW_DEF),$(LEAKAGE_REPORT))
+	@$(call leakage_report,$(LEAKAGE_BASE_DEF),$(LEAKAGE_NEW_DEF),$(LEAKAGE_REPORT)) --releases "base stage" "leakage stage"
 
 # Bad inputs
 # Each case must fail with its own line and no other. $(1) is the case, $(2)

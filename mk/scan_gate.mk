@@ -47,12 +47,13 @@ scan-gate-netlist: $(CELL_MODELS)
 	@$(call scan_gate_netlist,$(or $(NETLIST),$(FINAL_NETLIST)),$(SCAN_GATE_DIR)/netlist)
 
 # The netlist check must fail on a copy of the final netlist whose correlator
-# gate cell takes scan_en inverted at its SE pin.
-SCAN_GATE_NETLIST_CASE := tests/cases/scan_gate_netlist_inverted_enable.patch
+# gate cell takes scan_en inverted at its SE pin. The copy is written by
+# finding that cell by name, since its line and nets move with every layout.
+SCAN_GATE_NETLIST_CASE := tests/cases/scan_gate_inverted_netlist.py
 
 scan-gate-netlist-case: $(CELL_MODELS)
 	@mkdir -p $(SCAN_GATE_CASE_DIR)/netlist
-	patch --quiet -o - $(FINAL_NETLIST) $(SCAN_GATE_NETLIST_CASE) > $(SCAN_GATE_CASE_DIR)/netlist/netlist.v
+	python3 $(SCAN_GATE_NETLIST_CASE) $(FINAL_NETLIST) $(SCAN_GATE_CASE_DIR)/netlist/netlist.v
 	! ( $(call scan_gate_netlist,$(SCAN_GATE_CASE_DIR)/netlist/netlist.v,$(SCAN_GATE_CASE_DIR)/netlist) ) \
 		> $(SCAN_GATE_CASE_DIR)/netlist/make.log 2>&1
 	grep -x 'ERROR u_gate_corr: 100 rising edges in 100 clk_core cycles with scan_en low, expected none' \

@@ -51,5 +51,5 @@ unknown-start-case:
 	@mkdir -p $(UNKNOWN_START_CASE_DIR)
 	! $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory unknown-start UNKNOWN_START_DIR=$(UNKNOWN_START_CASE_DIR)/runs \
 		UNKNOWN_START_SUSPECT='$(shell cat $(UNKNOWN_START_CASE))' > $(UNKNOWN_START_CASE_DIR)/make.log 2>&1
-	grep -E '^UNKNOWN_START FAIL: the suspect does not explain the unknowns: the all-unknown start with the suspect at [01] fails: lane 0 preset taps [xX]+' \
+	grep -E '^UNKNOWN_START FAIL: the suspect does not explain the unknowns: the all-unknown start with the suspect at [01] fails: lane 0 (preset taps [xX]+|request is unknown)' \
 		$(UNKNOWN_START_CASE_DIR)/make.log

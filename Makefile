@@ -398,9 +398,13 @@ leakage-report-spares: spares
 	@$(call leakage_report,$(LEAKAGE_RESULTS)/6_final.def,$(SPARES_RESULTS)/6_final.def,$(BUILD)/reports/leakage_spares.txt) --spares \
 		--releases "leakage stage" "spare stage"
 
+# Trunk plan tables of release 1.4, after its sign-off run, whose parasitics
+# they read
+TRUNK_SIGNOFF ?= $(BUILD)/signoff/$(TOP)_1_4
+
 trunk-plan-spares: spares
 	$(MAKE) trunk-plan LAYOUT=$(SPARES_RESULTS) TRUNK_BUILD=$(BUILD)/trunk_plan_spares \
-		TRUNK_PARASITICS=$(BUILD)/signoff/$(TOP)_spares/parasitics TRUNK_TABLES=$(BUILD)/trunk_plan_spares/tables.rst
+		TRUNK_PARASITICS=$(TRUNK_SIGNOFF)/parasitics TRUNK_TABLES=$(BUILD)/trunk_plan_spares/tables.rst
 
 # Each stage of the release rebuilds byte for byte from a clean checkout.
 # The final DEF and netlist of each stand in views/release_checksums.sha256,

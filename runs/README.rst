@@ -247,6 +247,24 @@ global route was run.
      - not read
      - 0 router violations
      - 120,451 standard cells, 1 spare used, 35 nets rerouted
+   * - Release 1.4, first build of the whole flow
+     - ``f95ba91``
+     - spare stage, own timing and clock report
+     - setup +6.92 ps (own, bus output) / hold +0.61 ps; clock report failed: ``clk_core`` 386.9 ps insertion, 76.0 ps skew
+     - 0
+     - +0.61
+     - not read
+     - 0 router violations
+     - 119,560 standard cells
+   * - Release 1.4, closed-round clock balance
+     - ``31c43ed``
+     - whole sign-off, ``--record``
+     - met in both modes at both corners: worst setup +9.93 ps at ``sum_q[12]``; ``clk_core`` 364.2 ps, skew 35.3 ps
+     - 0
+     - +0.48
+     - not read
+     - 0 router violations, 0 DRC
+     - 119,550 standard cells, 18,128 um2
 
 Rows from the first route on are timed on the routed database with
 propagated clocks and extracted parasitics, read in one session with both
@@ -258,4 +276,4 @@ First routing of the full design, Sign-off of the first full pass,
 Closure of the routed design, Sign-off of release 1.0, Mutant survivors of
 the top-level testbench, Unknown values from an all-unknown start,
 Leakage recovery of release 1.1, Parasitics of the hand-off views, Spare
-cells of release 1.2, and Metal-only ECO of release 1.3.
+cells of release 1.2, Metal-only ECO of release 1.3, and Reset mends and layout of release 1.4.

@@ -15,6 +15,22 @@ sarez_lto,setup_slack_ns,0.016498
 sarez_lto,synth_cells,97618
 sarez_lto,timed_endpoints,93356
 sarez_lto,wire_length_um,1.36927e+06
+sarez_lto_1_4,aspect_ratio,2.02478
+sarez_lto_1_4,bench_candidate_cycles,897
+sarez_lto_1_4,bench_list_cycles,43199
+sarez_lto_1_4,cell_area_um2,18128.5
+sarez_lto_1_4,core_area_um2,121707
+sarez_lto_1_4,die_area_um2,124934
+sarez_lto_1_4,excepted_endpoints,2664
+sarez_lto_1_4,exceptions,16
+sarez_lto_1_4,hold_slack_ns,0.000479
+sarez_lto_1_4,max_delays_ns,15.4621
+sarez_lto_1_4,period_ns,0.7092
+sarez_lto_1_4,power_mw,128.153
+sarez_lto_1_4,setup_slack_ns,0.00993
+sarez_lto_1_4,synth_cells,96985
+sarez_lto_1_4,timed_endpoints,93356
+sarez_lto_1_4,wire_length_um,1.23391e+06
 sarez_lto_eco,aspect_ratio,2.02478
 sarez_lto_eco,bench_candidate_cycles,897
 sarez_lto_eco,bench_list_cycles,43199

@@ -218,8 +218,10 @@ Not done
 --------
 
 No run with ``--release`` was made, and the signed-off run used the working
-build, not a clean checkout. CI on a clean checkout rebuilds the layout and
-holds each stage's final DEF and netlist to ``views/release_checksums.sha256``.
+build, not a clean checkout. A clean checkout of ``1e0cb27`` with an empty
+home folder then ran ``.ci/run`` to exit 0 in 3,389 s and rebuilt each
+stage's final DEF and netlist as in ``views/release_checksums.sha256``, which
+holds the signed-off build's.
 The own checks that CI runs were run once on the working build before the
 layout was final, while a 4-thread placement stood in for the 8-thread one,
 and found the two netlist cases that assumed release 1.0's netlist (the

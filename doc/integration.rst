@@ -298,7 +298,7 @@ region is reset.
    * - ``rst_reg_n``
      - ``clk_reg``
      - Resets the register port. An access in progress is dropped without
-       ``reg_ack``.
+       ``reg_ack``, and its request must fall before ``rst_reg_n`` rises.
 
 The interface document (Sarez-LTO interface, Clocks and resets) gives the
 full behaviour, including the first access after each reset.

@@ -70,14 +70,15 @@ What a reset of one domain alone does:
        and keeps passing data.
    * - ``rst_reg_n``
      - Resets the register port. An access in progress is dropped without
-       ``reg_ack``. A write already passed to the core completes there.
+       ``reg_ack``, and its request must fall before ``rst_reg_n`` rises. A
+       write already passed to the core completes there.
 
 No port accepts a transfer while the logic behind it is in reset. The first
 access after a reset ends is handled normally. An access raised in the first
 ``clk_reg`` cycle after ``rst_reg_n`` rises is served once the port's
-synchronized reset ends. A request already up when ``rst_reg_n`` rises is
-served the same way. A sample in the first ``clk_dsp`` cycle after the write
-side leaves reset is written.
+synchronized reset ends. A request raised while ``rst_reg_n`` is low and
+still up when it rises is served the same way. A sample in the first
+``clk_dsp`` cycle after the write side leaves reset is written.
 
 RX data bus
 -----------
